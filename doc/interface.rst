@@ -1,0 +1,460 @@
+Lane interface
+==============
+
+The lane ``dfe_lane`` equalizes one PAM4 receive lane. Every cycle of ``clk``
+it takes a 48-symbol word from the feed-forward equalizer on ``eq_i`` and,
+ten cycles later, returns 48 Gray-coded decisions on ``dec_o`` and 48 error
+signs on ``err_o``. A raw-sample bus passes through the block in exactly two
+cycles. Coefficients, timed commands, adaptation and the error histogram are
+reached over a daisy-chained register ring on ``ring_clk``.
+
+This page gives what is seen at the ports and registers. The arithmetic is
+defined in the specification (:doc:`specification`) and, to the bit, by the
+reference model ``model/dfe_model.py``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Compute clock, 1.107 GHz (903.3 ps).
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``clk`` domain, active low, asserted asynchronously.
+   * - ``eq_i``
+     - in
+     - 384
+     - ``clk``
+     - Equalizer word. Symbol k (k = 0 is the oldest) is ``eq_i[8k+7:8k]``,
+       8-bit two's complement.
+   * - ``dec_o``
+     - out
+     - 96
+     - ``clk``
+     - Decisions. Symbol k is ``dec_o[2k+1:2k]``, Gray coded: ``00`` = -3,
+       ``01`` = -1, ``11`` = +1, ``10`` = +3.
+   * - ``err_o``
+     - out
+     - 48
+     - ``clk``
+     - Error signs. Bit k is 1 when the error of symbol k is negative.
+   * - ``raw_i``
+     - in
+     - 336
+     - ``clk``
+     - Raw ADC word (48 samples of 7 bits), passed through.
+   * - ``raw_o``
+     - out
+     - 336
+     - ``clk``
+     - ``raw_i`` delayed by exactly two cycles.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 250 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``ring_clk`` domain, active low, asserted asynchronously.
+   * - ``ring_i``
+     - in
+     - 48
+     - ``ring_clk``
+     - Ring flit from the western neighbour (or the host).
+   * - ``ring_o``
+     - out
+     - 48
+     - ``ring_clk``
+     - Ring flit to the eastern neighbour (or back to the host).
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs (see `Scan`_).
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs.
+
+Every output comes from a flip-flop. Decisions and error signs leave the
+tiles' output flops, ``raw_o`` the second raw stage, ``ring_o`` the ring node's
+output register.
+
+Reset and the first word
+------------------------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. A reset of one domain leaves the other
+running.
+
+The ``clk`` domain stays in reset for at least 32 cycles after its
+synchronizer releases, whatever the width of the ``rst_n`` pulse, so that
+the ring side always sees it. Counting from the first rising edge of ``clk``
+at which ``rst_n`` is high, the lane takes its first word at the 40th rising
+edge. We call that edge E\ :sub:`0` and the following ones E\ :sub:`1`,
+E\ :sub:`2` and so on. The cycle counter (register ``CYCLE``) reads c for
+the word taken at E\ :sub:`c`.
+
+While the ``clk`` domain is in reset:
+
+- ``eq_i`` and ``raw_i`` are ignored;
+- ``dec_o``, ``err_o`` and ``raw_o`` are 0;
+- every register of the domain takes its reset value, including the
+  coefficient copies in the tiles and every register behind a clock gate
+  (reset forces each gate open);
+- the ring node answers every request for this lane with an error response.
+
+After reset the pipeline holds zeros, so the first ten outputs are 0. The
+reference model starts from the same state: the previous word's symbols are
+0, their tentative decisions are 0 (level -3) and the last decision of the
+previous word is 0 (level -3).
+
+While the ``ring_clk`` domain is in reset, ``ring_o`` is 0 and ``ring_i`` is
+ignored. A ring reset alone cancels any request that was crossing to ``clk``.
+The ``clk`` side drops the request without a response. A write already
+applied stays applied. After a ring reset the node answers ``busy`` until
+the ``clk`` side has confirmed that its handshake is idle (a few ring
+cycles).
+
+A ``clk`` reset alone, while a ring request is crossing, aborts that request.
+The node sends an error response for it in a later empty slot. After the
+``clk`` domain leaves reset it accepts a new request only once it has seen
+the request line low, so an aborted request is never executed twice.
+
+Datapath timing
+---------------
+
+With the lane enabled in every cycle, the word taken at E\ :sub:`c` appears
+on ``dec_o`` and ``err_o`` in the cycle after E\ :sub:`c+9`, that is ten
+cycles after it was presented. Outputs hold their value in cycles in which
+the lane is off (`Lane on and off`_).
+
+``raw_o`` shows in the cycle after E\ :sub:`c+1` the value that ``raw_i`` had
+at E\ :sub:`c`. The raw bus runs whether the lane is on or off, and only
+reset stops it.
+
+Lane on and off
+---------------
+
+The lane is on after reset. When it is turned off, no word is taken and
+every pipeline stage holds its contents, so words in flight resume where
+they stopped. Only words that are taken count as words: the word counter,
+the adaptation windows and the histogram's fourth-word rule count taken
+words. Turning the lane on and off is a timed command, so it happens at a
+known edge.
+
+Register ring
+-------------
+
+Flit format
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47
+     - valid
+     - 1 for a flit, 0 for an empty slot (all other bits 0).
+   * - 46:45
+     - kind
+     - ``00`` read request, ``01`` write request, ``10`` response ok,
+       ``11`` response refused.
+   * - 44:42
+     - hop
+     - Requests: number of nodes still to pass. Responses: 0.
+   * - 41:32
+     - address
+     - Register address. A response carries its request's address.
+   * - 31:0
+     - data
+     - Write data, or read data in an ok response. A refused response
+       carries 1 for ``busy`` and 2 for ``error``.
+
+The host sends requests into the first lane's ``ring_i``. Every node
+registers its output, so a flit takes one ``ring_clk`` cycle through each
+node.
+
+Node behaviour
+~~~~~~~~~~~~~~
+
+In each ``ring_clk`` cycle the node looks at the flit on ``ring_i``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit on ``ring_i``
+     - Node state
+     - ``ring_o`` in the next cycle
+   * - request, hop > 0
+     - any
+     - the same flit with hop decremented
+   * - request, hop = 0
+     - idle
+     - empty slot; the request is taken
+   * - request, hop = 0
+     - busy, or after a ring reset until the handshake is idle
+     - refused response, data 1 (``busy``), in the same slot
+   * - request, hop = 0
+     - ``clk`` domain in reset
+     - refused response, data 2 (``error``), in the same slot
+   * - response
+     - any
+     - the same flit
+   * - empty slot
+     - a response is waiting
+     - the waiting response
+   * - empty slot
+     - nothing waiting
+     - empty slot
+
+A request with hop 0 is never forwarded. The node is busy from the cycle it
+takes a request until its response has been sent and the crossing handshake
+has returned to idle. The host retries a ``busy`` request; an ``error`` is
+final.
+
+Requests cross to ``clk`` by a four-phase handshake: the ring side holds
+kind, address and data, raises a request line, and waits for the
+acknowledge; the ``clk`` side executes the access, holds the response and
+raises the acknowledge. Both lines pass two-flop synchronizers.
+
+Registers
+~~~~~~~~~
+
+Addresses are 10 bits. Registers narrower than 32 bits read with the unused
+bits 0, except where a value is said to be sign-extended. Writes to a
+read-only or unmapped address, and writes that are refused for the reason
+given below, return ``error`` and change nothing. Reads of an unmapped
+address return ``error``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - ``0x4446_0000 | N_TAIL << 8 | 0x01``.
+   * - 0x001
+     - ``STATUS``
+     - R
+     - Bit 0 ``sel``: set given to the next word taken (0 = A, 1 = B).
+       Bit 1 ``draining``: a switch is armed or the old set is still in the
+       pipeline. Bit 2 ``armed``: a timed command is waiting. Bit 3
+       ``late``: a command was armed for a cycle already past (sticky,
+       cleared by reset). Bit 4 ``adapting``. Bit 5 ``sweeping``. Bit 6
+       ``lane_on``.
+   * - 0x002
+     - ``CYCLE``
+     - R
+     - Cycle counter: c in the cycle after E\ :sub:`c`; it counts every
+       cycle after reset, on or off.
+   * - 0x003
+     - ``WORDS``
+     - R
+     - Words taken since reset.
+   * - 0x004
+     - ``CMD_TIME``
+     - RW
+     - Cycle at which the armed command acts. Refused while a command is
+       armed.
+   * - 0x005
+     - ``CMD``
+     - RW
+     - Writing a nonzero value arms it as the timed command; it reads back
+       while armed and as 0 otherwise. Bit 0 ``switch``, bit 1
+       ``hist_clear``, bit 2 ``adapt_start``, bit 3 ``lane_off``, bit 4
+       ``lane_on``. Exactly one bit must be set. Refused while another
+       command is armed, and for the reasons under `Timed commands`_.
+   * - 0x006
+     - ``SAMPLE``
+     - RW
+     - Bits 5:0: index (0 to 47) of the symbol whose error is entered into
+       the histogram. Larger values are refused. Reset value 0.
+   * - 0x007
+     - ``ADAPT_WINDOW``
+     - RW
+     - Bits 11:0: window length W in words, 1 to 4095. 0 is refused.
+       Reset value 256. Refused while adapting.
+   * - 0x008
+     - ``ADAPT_COMMIT``
+     - RW
+     - Bits 7:0: commit after every m-th round, 0 for never. Bits 23:16:
+       number of rounds R to run, 0 for no limit. Reset value 0. Refused
+       while adapting.
+   * - 0x009
+     - ``ADAPT_ROUNDS``
+     - R
+     - Rounds completed since the last ``adapt_start``.
+   * - 0x00A
+     - ``ADAPT_STOP``
+     - W
+     - Any write stops adaptation at once (see `Adaptation`_).
+   * - 0x00B
+     - ``HIST_SAMPLES``
+     - R
+     - Samples entered into the histogram since its last sweep.
+   * - 0x040 + i
+     - ``SET_A[i]``
+     - RW
+     - Coefficient i of set A, bits 7:0, read sign-extended. i = 0 is the
+       level unit ``a``, i = 1 is ``c1``, i = 2 to N_TAIL + 1 are the tail
+       taps ``c2`` to ``c(N_TAIL+1)``. Reset values: ``a`` = 32, all others
+       0.
+   * - 0x060 + i
+     - ``SET_B[i]``
+     - RW
+     - The same for set B.
+   * - 0x080 + i
+     - ``INTEG[i]``
+     - R
+     - Integrator of coefficient i, 20 bits, read sign-extended. Reset
+       value 0.
+   * - 0x200 + j
+     - ``HIST[j]``
+     - RW
+     - Histogram counter j = level * 64 + bin, 32 bits. Reads and writes
+       return ``busy`` during a sweep.
+
+Coefficient writes
+~~~~~~~~~~~~~~~~~~
+
+A set has one owner at a time: adaptation while it is adapting, the ring
+otherwise. A ring write to ``SET_A`` or ``SET_B`` is refused with ``error``
+when:
+
+- the set is the one given to the next word taken (active);
+- a switch is armed or the old set is draining (both sets are locked);
+- adaptation is running;
+- the write is to ``a`` (i = 0) with a value below 1.
+
+An accepted write goes into the set's master register in the top and,
+over the broadcast bus, into every tile's copy. The ok response is sent
+after the write has reached the tiles, and the tiles' derived thresholds
+follow within four cycles.
+
+Timed commands
+~~~~~~~~~~~~~~
+
+A command acts at the edge E\ :sub:`C`, where C is ``CMD_TIME``. If C has
+already passed when the command is armed, it acts at once and ``late`` is
+set. Only one command can be armed.
+
+``switch``
+   The word taken at E\ :sub:`C`, or the first word taken after it while
+   the lane is off, and all later words carry the other set. Refused when
+   adaptation is running. From arming until the old set has drained, both
+   sets are locked. The old set drains once ten words have been taken
+   starting with the first word that carries the new set; only taken words
+   count, so a lane turned off holds the drain. A switch may be armed
+   while the previous one drains; its flip restarts the drain count. After
+   reset the selector gives set A.
+
+``hist_clear``
+   Starts a sweep at E\ :sub:`C` (see `Histogram`_).
+
+``adapt_start``
+   Loads every integrator from the active set at E\ :sub:`C` (integrator =
+   coefficient * 4096 + 2048), clears the tiles' correlation counters and
+   starts round 0 with the first word taken at or after E\ :sub:`C`.
+   Refused while a switch is armed or draining, or while adaptation runs.
+
+``lane_off``
+   No word is taken at E\ :sub:`C` or later, until ``lane_on``.
+
+``lane_on``
+   The first word is taken at E\ :sub:`C`.
+
+Adaptation
+~~~~~~~~~~
+
+Adaptation runs in rounds of P = W + 128 taken words. Round r begins with
+the (r P)-th word taken after the start. Its first W words form the
+window: for each of them the tiles add, per coefficient, the sign-sign
+correlation of each of the word's 48 symbols (the specification gives the
+products). In the remaining 128 words the top reads the twelve tiles'
+counts, adds them and updates each integrator:
+
+  integrator = clamp(integrator + sum, -2^19, 2^19 - 1)
+
+and for ``a`` the lower bound is 4096 instead, so that ``a`` stays at 1 or
+above. The coefficient is the integrator's bits 19:12.
+
+When m is not 0 and r + 1 is a multiple of m, round r ends with a commit:
+the top bits of every integrator are written into the inactive set, and
+the first word of round r + 1 and all later words carry that set. The set
+written last is then active; the old one drains over ten words as for a
+switch.
+
+When R is not 0, adaptation ends where round R would begin, after the
+flip of a commit in round R - 1.
+
+``ADAPT_STOP`` ends adaptation at once and drops the round in progress,
+with no update and no commit, and the integrators keep their values. The
+exception is a stop that arrives after the round's window has ended: the
+top may already be writing the commit into the tiles, so the outcome then
+depends on when the write lands. The host must therefore stop adaptation
+only within a window, or read ``ADAPT_ROUNDS`` and the sets afterwards.
+
+Histogram
+~~~~~~~~~
+
+One 256 x 32 SRAM holds 4 levels x 64 bins of 32-bit counters, at address
+level * 64 + bin. For the symbol chosen by ``SAMPLE``, in each taken word
+whose number n (counted from 0 since reset) is a multiple of 4, the lane
+enters its final decision d (level 0 to 3 for -3 to +3) and its error e
+(the error under the final hypothesis) into bin clamp(e, -32, 31) + 32.
+Counters saturate at 2^32 - 1.
+
+A sample is taken at the edge at which its word's decisions enter the
+output flops (E\ :sub:`n+9` with the lane on throughout). It is dropped
+if a sweep is running at that edge.
+
+A sweep writes 0 to all 256 counters, one per cycle, at 256 consecutive
+edges. One runs after reset, at E\ :sub:`0` to E\ :sub:`255`, and one for
+each ``hist_clear`` command, at E\ :sub:`C` to E\ :sub:`C+255`. Samples
+taken before a sweep starts are erased by it. ``HIST_SAMPLES`` returns to
+0 at the start of every sweep.
+
+Updates follow a four-cycle slot plan: read, increment, write, and one
+slot for ring access. A ring read returns the counter as of its slot,
+so it includes every update whose write slot came before. A ring write
+lands in the ring slot, and the next update of that counter increments
+the written value.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, except the first stages of
+synchronizers. Chains 0 to 11 run through tiles 0 to 11; chains 12 to 14
+hold the top's ``clk`` flip-flops and chain 15 its ``ring_clk``
+flip-flops. No chain mixes clocks. In scan shift (``scan_en`` = 1, both
+clocks at 100 MHz) the SRAM's enable is held off. The chains are stitched
+after placement, so in the RTL every ``scan_out`` bit is 0.
