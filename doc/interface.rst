@@ -116,6 +116,8 @@ edge. We call that edge E\ :sub:`0` and the following ones E\ :sub:`1`,
 E\ :sub:`2` and so on. The cycle counter (register ``CYCLE``) reads c for
 the word taken at E\ :sub:`c`.
 
+Reset reaches the outputs through the registered reset tree, so ``dec_o``,
+``err_o`` and ``raw_o`` are 0 from the fifth edge after ``rst_n`` falls.
 While the ``clk`` domain is in reset:
 
 - ``eq_i`` and ``raw_i`` are ignored;
@@ -297,7 +299,9 @@ address return ``error``.
      - ``SAMPLE``
      - RW
      - Bits 5:0: index (0 to 47) of the symbol whose error is entered into
-       the histogram. Larger values are refused. Reset value 0.
+       the histogram. Larger values are refused. Reset value 0. A new
+       index applies to words that enter R6 after the write, so samples
+       already past R6 keep the old one.
    * - 0x007
      - ``ADAPT_WINDOW``
      - RW
