@@ -4,7 +4,7 @@ package dfe_pkg;
 `ifdef DFE_N_TAIL
   localparam int N_TAIL = `DFE_N_TAIL;
 `else
-  localparam int N_TAIL = 15;
+  localparam int N_TAIL = 19;
 `endif
 
   localparam int N_COEF = N_TAIL + 2;

@@ -1222,7 +1222,7 @@ def build(name, n_tail):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--n-tail", type=int, nargs="+", default=[15])
+    parser.add_argument("--n-tail", type=int, nargs="+", default=[19])
     parser.add_argument("--runs", nargs="+", default=sorted(CASES))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     args = parser.parse_args()

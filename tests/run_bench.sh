@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-n_tail=15
+n_tail=19
 rtl=rtl
 build=""
 runs=()
