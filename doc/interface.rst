@@ -108,9 +108,9 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. A reset of one domain leaves the other
 running.
 
-The ``clk`` domain stays in reset for at least 32 cycles after its
-synchronizer releases, whatever the width of the ``rst_n`` pulse, so that
-the ring side always sees it. Counting from the first rising edge of ``clk``
+The ``clk`` domain stays in reset for 34 cycles after its synchronizer
+releases, whatever the width of the ``rst_n`` pulse, so that the ring side
+always sees it. Counting from the first rising edge of ``clk``
 at which ``rst_n`` is high, the lane takes its first word at the 40th rising
 edge. We call that edge E\ :sub:`0` and the following ones E\ :sub:`1`,
 E\ :sub:`2` and so on. The cycle counter (register ``CYCLE``) reads c for
@@ -122,9 +122,11 @@ While the ``clk`` domain is in reset:
 
 - ``eq_i`` and ``raw_i`` are ignored;
 - ``dec_o``, ``err_o`` and ``raw_o`` are 0;
-- every register of the domain takes its reset value, including the
-  coefficient copies in the tiles and every register behind a clock gate
-  (reset forces each gate open);
+- every register whose state reaches a port takes its reset value,
+  including the coefficient copies in the tiles and every register behind
+  a clock gate (reset forces each gate open); a few data registers that are
+  always written before use (held crossing fields, derived thresholds, the
+  adaptation sum pipeline) have no reset;
 - the ring node answers every request for this lane with an error response.
 
 After reset the pipeline holds zeros, so the first ten outputs are 0. The
@@ -221,7 +223,7 @@ In each ``ring_clk`` cycle the node looks at the flit on ``ring_i``:
      - busy, or after a ring reset until the handshake is idle
      - refused response, data 1 (``busy``), in the same slot
    * - request, hop = 0
-     - ``clk`` domain in reset
+     - ``clk`` domain in reset (this row wins over busy)
      - refused response, data 2 (``error``), in the same slot
    * - response
      - any
@@ -367,9 +369,12 @@ follow within four cycles.
 Timed commands
 ~~~~~~~~~~~~~~
 
-A command acts at the edge E\ :sub:`C`, where C is ``CMD_TIME``. If C has
-already passed when the command is armed, it acts at once and ``late`` is
-set. Only one command can be armed.
+A command acts at the edge E\ :sub:`C`, where C is ``CMD_TIME``. The
+``clk`` side needs three edges of lead: if the arming write executes at
+E\ :sub:`k` and C is below k + 2, the command is late, sets ``late`` and
+acts at E\ :sub:`k+2`. Since k depends on when the write crosses, a host
+that needs a known edge arms the command well ahead of it. Only one command
+can be armed.
 
 ``switch``
    The word taken at E\ :sub:`C`, or the first word taken after it while
@@ -422,10 +427,14 @@ flip of a commit in round R - 1.
 
 ``ADAPT_STOP`` ends adaptation at once and drops the round in progress,
 with no update and no commit, and the integrators keep their values. The
-exception is a stop that arrives after the round's window has ended: the
-top may already be writing the commit into the tiles, so the outcome then
-depends on when the write lands. The host must therefore stop adaptation
-only within a window, or read ``ADAPT_ROUNDS`` and the sets afterwards.
+exception is a stop that arrives after the round's window has ended. The
+top updates the integrators one by one in the round's overhead words and
+then writes the commit into the tiles, so a stop there can leave some
+integrators updated, and a commit whose write has begun still completes and
+flips at the round's end. Until that flip and its drain are over the sets
+count as draining (``STATUS`` bit 1), so coefficient writes, ``switch`` and
+``adapt_start`` are refused. The host should stop adaptation only within a
+window, or read ``ADAPT_ROUNDS``, the integrators and the sets afterwards.
 
 Histogram
 ~~~~~~~~~
@@ -457,7 +466,7 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, except the first stages of
-synchronizers. Chains 0 to 11 run through tiles 0 to 11; chains 12 to 14
+synchronizers and both flops of the two reset synchronizers. Chains 0 to 11 run through tiles 0 to 11; chains 12 to 14
 hold the top's ``clk`` flip-flops and chain 15 its ``ring_clk``
 flip-flops. No chain mixes clocks. In scan shift (``scan_en`` = 1, both
 clocks at 100 MHz) the SRAM's enable is held off. The chains are stitched

@@ -2,20 +2,27 @@ Lane specification
 ==================
 
 The lane is a PAM4 block-parallel decision-feedback equalizer for one
-106.25 Gb/s receive lane at 53.125 GBd. The ports and registers are in
-:doc:`interface`. This page defines the arithmetic, the pipeline and the
-units, and the interface between the tiles and the top.
+106.25 Gb/s receive lane at 53.125 GBd, built on ASAP7. Every cycle of the
+1.107 GHz compute clock ``clk`` (903.3 ps) it takes a word of 48 symbols
+from the feed-forward equalizer and, ten cycles later, returns their
+Gray-coded decisions and error signs. Twelve identical hardened tiles
+(``dfe_tile``) of four symbols each sit in one east-west row. The top
+(``dfe_lane``) holds the boundary resolver, the coefficient sets and
+adaptation, the error histogram in one SRAM, a node of the register ring
+and a raw-sample pass-through. The ports and registers are specified in
+:doc:`interface`, and ``model/dfe_model.py`` is the bit-exact reference.
 
 Arithmetic
 ----------
 
 All values are two's complement. A decision d in {0, 1, 2, 3} stands for
 the level L(d) in {-3, -1, +1, +3}. Inside the lane decisions are kept in
-this natural code; only ``dec_o`` is Gray coded.
+this natural code, and only ``dec_o`` is Gray coded.
 
 A coefficient set holds the level unit ``a`` (index 0), the first tap
 ``c1`` (index 1) and the tail taps ``c2`` to ``c(N_TAIL+1)`` (indices 2 to
-N_TAIL + 1), all 8-bit signed. ``a`` is at least 1.
+N_TAIL + 1), all 8-bit signed. ``a`` is at least 1. ``N_TAIL`` is 19 as
+built and may be set from 11 to 19 in ``dfe_pkg``.
 
 The slicer gives slice(v) = 3 for v >= 2a, 2 for 0 <= v < 2a, 1 for
 -2a <= v < 0 and 0 below -2a.
@@ -54,6 +61,60 @@ Sign-sign correlation
 After reset the lane behaves as if the previous word had x = 0, t = 0 and
 d = 0 in every symbol.
 
+Example: one symbol
+~~~~~~~~~~~~~~~~~~~
+
+Take a set with a = 24, c1 = 10, c2 = 3, c3 = -2 and the other tail taps
+0, so the slicer thresholds are 48, 0 and -48. Symbol k has x(k) = 52, and
+the tentative decisions before it are t(k-1) = 2 (+1), t(k-2) = 3 (+3) and
+t(k-3) = 0 (-3).
+
+The tentative chain does not wait for t(k-1) before it slices. It slices
+x(k) - c1 L(p) for all four possible priors p at once (82, 62, 42 and 22,
+giving 3, 3, 2 and 2), and the chain itself is only a select per symbol.
+With t(k-1) = 2 the select gives t(k) = 2. The tail sum then gives
+y(k) = 52 - 3 x 3 - (-2) x (-3) = 37.
+
+The first tap is speculated on all four values of d(k-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - y - c1 L(h)
+     - d_h
+     - e_h
+     - Error sign
+   * - 0 (-3)
+     - 67
+     - 3
+     - -5
+     - 1
+   * - 1 (-1)
+     - 47
+     - 2
+     - 23
+     - 0
+   * - 2 (+1)
+     - 27
+     - 2
+     - 3
+     - 0
+   * - 3 (+3)
+     - 7
+     - 2
+     - -17
+     - 1
+
+The hardware does not subtract here. It compares y with thresholds that are
+computed once per set and prior: c1 L(h) - 2a, c1 L(h) and c1 L(h) + 2a for
+the slicer, and c1 L(h) + a L(d) for the error sign. For h = 0 these slicer
+thresholds are -78, -30 and 18, and y = 37 lies above all three. Only the
+thresholds for priors 0 and 1 are stored. Those for priors 2 and 3 are their
+negatives, so those comparators take ~y = -y - 1 instead. If the final
+decision of symbol k-1 turns out to be 2, R10 keeps the row h = 2, and
+``dec_o`` shows ``11`` (+1) with error sign 0.
+
 Pipeline
 --------
 
@@ -73,16 +134,18 @@ is in the register of stage Rn after edge E\ :sub:`c+n-1`.
        selector.
    * - R2
      - tile
-     - Tentative chain over six symbols; four tentative decisions out
+     - Tentative chain over six symbols (four speculative slicers per
+       symbol, five 4:1 selects in series); four tentative decisions out
        (``td_o``).
    * - R3
      - tile
      - Flops for the other tiles' tentative decisions (``td_i``); own
-       decisions delayed to match.
+       decisions delayed to match; 3c of every tail tap of the word's set.
    * - R4
      - tile
-     - Tail terms (a select of c and 3c, negated) and the first carry-save
-       levels.
+     - Tail terms (a select of c and 3c, inverted for positive levels) and
+       the carry-save levels down to four words. The +1 of each negation
+       rides in a free carry bit.
    * - R5
      - tile
      - Last carry-save levels, carry-propagate add, saturation to 11 bits.
@@ -94,18 +157,80 @@ is in the register of stage Rn after edge E\ :sub:`c+n-1`.
    * - R7
      - tile
      - One 4-step decision chain per hypothesis: decisions and error signs
-       per hypothesis; the tile map (``map_o``).
+       per hypothesis; the tile map (``map_o``); the histogram bin of the
+       sampled symbol.
    * - R8
      - top
      - Group maps G0, G1, G2 (each the composition of four tile maps) and
-       the prefix maps inside each group.
+       the prefix maps inside each group. The tiles Gray code their
+       per-hypothesis results and hold them.
    * - R9
      - top
      - Boundary loop d_last <= G2(G1(G0(d_last))); entry hypothesis of every
-       tile (``hyp_i``).
+       tile (``hyp_i``). The tiles hold their results once more.
    * - R10
      - tile
      - Final select by the entry hypothesis, Gray coding, output flops.
+
+Latency
+~~~~~~~
+
+A word presented in the cycle before E\ :sub:`c` is in the output flops
+after E\ :sub:`c+9`, so decisions appear ten cycles after the word. The
+timing-recovery loop allows eleven, which leaves one spare stage. We keep it
+for retiming outside the boundary loop, for example a second stage on the
+wire from the tile maps to R8 if the placed design needs one. The loop itself
+cannot take it, because it must close in one cycle.
+
+The usable period is 876.3 ps (903.3 ps less 27 ps of setup uncertainty).
+The tail sum is split over R4 and R5 because 16 operands (N_TAIL = 15)
+after a 280 um wire were estimated at about 1,050 ps at SS with RVT cells,
+well over that, and N_TAIL = 19 adds four more. The
+long wires of the top, from the tile maps to the mid-array region and the
+entry hypotheses back, end in R8 and R10, outside the loop.
+
+Boundary resolver
+~~~~~~~~~~~~~~~~~
+
+A tile map is the tile's last decision d(4t+3) for each hypothesis of
+d(4t-1), four 2-bit entries. Maps compose like functions, so a group map of
+four tiles gives the group's last decision from the decision before it. R8
+composes the maps of tiles 0-3, 4-7 and 8-11 into G0, G1 and G2 and keeps
+the prefix maps inside each group. R9 runs the loop: from the previous
+word's d(47) it passes three 4:1 selects of 2 bits and returns to its own
+register. The loop's intermediate values are the entry decisions of tiles
+0, 4 and 8, and each prefix map applied to its group's entry gives the
+entry hypothesis of one more tile.
+
+As an example, take group 0 with these maps (entries for h = 0, 1, 2, 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Entries
+   * - tile 0 (m0)
+     - 1, 1, 2, 3
+   * - tile 1 (m1)
+     - 0, 2, 2, 3
+   * - tile 2 (m2)
+     - 1, 1, 3, 2
+   * - tile 3 (m3)
+     - 2, 0, 2, 1
+   * - prefix m1 after m0
+     - 2, 2, 2, 3
+   * - prefix m2 after that
+     - 3, 3, 3, 2
+   * - G0, m3 after that
+     - 1, 1, 1, 2
+
+With d(47) of the previous word equal to 3, the entry hypotheses are 3 for
+tile 0, m0(3) = 3 for tile 1, 3 for tile 2 and 2 for tile 3, and group 1
+enters with G0(3) = 2. If G1 = (0, 0, 3, 3) and G2 = (2, 1, 1, 0), group 2
+enters with G1(2) = 3 and the loop register takes G2(3) = 0 as d(47) of this
+word. The result is the same as running the serial decision chain over all
+48 symbols. The model's tests compare the serial model with a second
+implementation built from tile maps and this resolver.
 
 Tile interface
 --------------
@@ -129,7 +254,8 @@ tile output comes from a flop. A tile t owns symbols 4t to 4t + 3.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from the top's registered reset tree.
+     - Synchronous reset, active low, from a leaf of the top's registered
+       reset tree. The tile registers it once more before use.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1
@@ -143,6 +269,8 @@ tile output comes from a flop. A tile t owns symbols 4t to 4t + 3.
      - in
      - 16
      - Overlap symbols 4t-2 (bits 7:0) and 4t-1 (bits 15:8), captured in R1.
+       Bit 0 is not used, because the first overlap symbol is sliced against
+       the even thresholds 2a, 0 and -2a.
    * - ``sel_i``
      - in
      - 1
@@ -160,8 +288,8 @@ tile output comes from a flop. A tile t owns symbols 4t to 4t + 3.
      - in
      - 1, 1, 5, 8
      - Coefficient write into the tile's copy of set ``cw_set_i`` (0 = A),
-       coefficient ``cw_index_i``. Derived thresholds follow within four
-       cycles. Not stopped by ``ctl_enable_i``.
+       coefficient ``cw_index_i``, at the next edge. The derived thresholds
+       follow two edges later. Not stopped by ``ctl_enable_i``.
    * - ``map_o``
      - out
      - 8
@@ -182,7 +310,7 @@ tile output comes from a flop. A tile t owns symbols 4t to 4t + 3.
    * - ``cc_clear_i``
      - in
      - 1
-     - Clears every correlation counter.
+     - Clears every correlation counter at the next edge.
    * - ``cc_count_i``
      - in
      - 1
@@ -197,10 +325,12 @@ tile output comes from a flop. A tile t owns symbols 4t to 4t + 3.
      - out
      - 16
      - Registered copy of counter ``cc_index_i`` (signed), one cycle later.
+       Bit 0 is always 0.
    * - ``mon_symbol_i``
      - in
      - 2
-     - Position (0 to 3) of the sampled symbol in this tile.
+     - Position (0 to 3) of the sampled symbol in this tile, taken with the
+       word into R6.
    * - ``mon_level_o``, ``mon_bin_o``
      - out
      - 2, 6
@@ -214,6 +344,115 @@ tile output comes from a flop. A tile t owns symbols 4t to 4t + 3.
 
 Correlation counters are 16-bit signed, one per coefficient (index as in
 the set). A word adds, per counter, the sum of its four symbols' products.
+Every step is even, so only bits 15:1 are kept. A window of at most 4,095
+words moves a counter by at most 16,380, so the counters need no
+saturation.
+
+Port budgets
+~~~~~~~~~~~~
+
+The lane's port budgets are the requirements' figures. Each is the part of
+the usable period (876.3 ps for ``clk``, 3,880 ps for ``ring_clk``) that
+lies outside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Outside (ps)
+     - Inside (ps)
+   * - ``eq_i``
+     - 320
+     - 556
+   * - ``dec_o``, ``err_o``
+     - 360
+     - 516
+   * - ``raw_i``, ``raw_o``
+     - 495
+     - 381
+   * - ``ring_i``, ``ring_o``
+     - 2,000
+     - 1,880
+
+The tile's budgets, in ``constraints/dfe_tile.func.sdc``, follow from these
+and from wire estimates at SS: a top register's clock-to-output 80 ps, 280 um
+of M6 with three BUFx4 repeaters 250 ps, 200 um 205 ps, a lane port buffer
+and 10 um 45 ps, a register's setup 35 ps. All are estimates until the
+lane's flat timing replaces them. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 10 42
+
+   * - Tile ports
+     - Dir
+     - Outside (ps)
+     - Inside (ps)
+     - Outside path
+   * - ``x_i``
+     - in
+     - 365
+     - 511
+     - 320 lane budget and 45 port buffer below the tile
+   * - ``ov_i``
+     - in
+     - 385
+     - 491
+     - 320 lane budget and 62 for the port buffer with fan-out two and
+       50 um from the western tile's pins (382, set at 385)
+   * - ``sel_i``, ``hyp_i``, ``cw_*``, ``cc_clear_i``, ``cc_count_i``,
+       ``cc_index_i``, ``mon_symbol_i``, ``ctl_enable_i``, ``rst_n``,
+       ``scan_en``
+     - in
+     - 330
+     - 546
+     - 80 and 250 from a register in the mid-array region
+   * - ``td_i``
+     - in
+     - 330
+     - 546
+     - The larger of 80, 30 and 205 from four tiles west, and 80 and 250
+       from the staging registers
+   * - ``scan_in``
+     - in
+     - 365
+     - 511
+     - Taken as ``x_i``
+   * - ``td_o``
+     - out
+     - 285
+     - 591
+     - 250 to the staging registers and 35 setup
+   * - ``map_o``
+     - out
+     - 435
+     - 441
+     - 250, 150 for three map compositions before R8, and 35
+   * - ``dec_o``, ``err_o``
+     - out
+     - 405
+     - 471
+     - 360 lane budget and 45 port buffer above the tile
+   * - ``cc_data_o``
+     - out
+     - 285
+     - 591
+     - 250 and 35
+   * - ``mon_level_o``, ``mon_bin_o``
+     - out
+     - 365
+     - 511
+     - 250, 80 for the histogram's tile select, and 35
+   * - ``scan_out``
+     - out
+     - 505
+     - 371
+     - As ``dec_o``, and 100 for 140 um to the lane's scan pins
+
+Every budget counts from the mean clock arrival at the registers of its
+level. The clock's insertion delay therefore cancels, and only the spread
+of arrival times between the port registers eats into a budget. The clock
+plan bounds that spread.
 
 Top units
 ---------
@@ -230,18 +469,22 @@ adaptation engine.
 The previous word reaches tiles 0 to S-1 through staging registers in the
 top: ``eq_i`` symbols 46 and 47 for tile 0's overlap, and the ``td_o`` of
 tiles 12-S to 11 for the ``td_i`` bits that lie before symbol 0. Both hold
-with the lane off and reset to 0.
+with the lane off and reset to 0. Tiles 1 to 11 take their overlap symbols
+straight from the ``eq_i`` bits of their western neighbour.
 
 Reset tree
 ~~~~~~~~~~
 
 ``rst_n`` passes a two-flop synchronizer, a stretch counter that holds the
-domain in reset for 32 cycles after the synchronizer releases, and a
+domain in reset for 34 cycles after the synchronizer releases, and a
 registered fan-out tree. Every tile and the control unit register the tree's
-output once more before use, so that all of them leave reset at the same
-edge. The depths are chosen so that the first word is taken at the 40th
-edge after ``rst_n`` is first seen high. ``ring_rst_n`` passes its own
-two-flop synchronizer.
+output once more before use. The top's own units (staging and resolver,
+histogram, raw pipe) take that extra stage inside the tree instead, so all
+of them leave reset at the same edge. Counting the first edge with ``rst_n``
+high as edge 1, the synchronizer releases at edge 2, the stretch ends at
+edge 36, the root follows at 37, the leaves at 38 and the units' own
+registers at 39, and the first word is taken at edge 40 (E\ :sub:`0`).
+``ring_rst_n`` passes its own two-flop synchronizer.
 
 Control unit ports
 ~~~~~~~~~~~~~~~~~~
@@ -260,7 +503,9 @@ the current cycle.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Compute clock and the tree's synchronous reset, active low.
+     - Compute clock and the tree's synchronous reset, active low. The unit
+       registers ``rst_n`` once more, and the ring node synchronizes it
+       into ``ring_clk`` as it comes.
    * - ``ring_clk``, ``ring_rst_n``
      - in
      - 1
@@ -296,7 +541,8 @@ the current cycle.
    * - ``sample_index``
      - out
      - 6
-     - ``SAMPLE`` register.
+     - ``SAMPLE`` register. Bits 5:2 name the tile and bits 1:0 the symbol
+       in it.
    * - ``mon_take``
      - out
      - 1
@@ -310,7 +556,8 @@ the current cycle.
    * - ``hist_req``, ``hist_write``, ``hist_addr``, ``hist_wdata``
      - out
      - 1, 1, 8, 32
-     - Ring access to a counter. ``hist_req`` is held until ``hist_ack``.
+     - Ring access to a counter. ``hist_req`` is held until ``hist_ack`` or
+       ``hist_refused``.
    * - ``hist_ack``, ``hist_refused``, ``hist_rdata``
      - in
      - 1, 1, 32
@@ -320,3 +567,362 @@ the current cycle.
      - in
      - 1, 32
      - Status for ``STATUS`` and ``HIST_SAMPLES``.
+
+Coefficient sets
+----------------
+
+The lane keeps two coefficient sets, A and B. The control unit holds the
+master copies, and every tile holds a working copy of both together with
+their derived thresholds. A broadcast bus writes one coefficient per cycle
+into the masters and all twelve tiles.
+
+As in the multi-context calibration pipeline of Huang Le-tian and Li
+Guang-jun, "A Dynamic Reconfigurable Architecture of Pipelined ADC Digital
+Domain" (in Chinese, section 3, on the design of the architecture), the set
+selector travels with each word. It is registered with the word in R1 and
+moves with it to R7, and each stage reads the set that its own copy names.
+A switch therefore never mixes sets within a word, and no stage needs to
+know where the switch happened.
+
+A switch goes as follows:
+
+#. The host writes the inactive set over the ring. Each accepted write
+   reaches the masters and the tiles, and the tiles' thresholds follow two
+   edges after the coefficient.
+#. The host arms ``switch`` for cycle C. The command is compared two cycles
+   ahead, so the selector flips at E\ :sub:`C-1` and the word taken at
+   E\ :sub:`C` is the first to carry the new set.
+#. The old set drains. The drain counter is loaded with 10 at the flip and
+   counts down once per taken word, so the old set is free again once ten
+   words carrying the new set have been taken.
+
+The drain counter follows section 4.2 of the same paper (the circuit that
+gives the usage state of the configuration registers), which finds whether a
+register group is still in use from the position of the last stage that
+works with it. We count only taken words, because our pipeline holds while
+the lane is off, and a counter of plain cycles would free the old set while
+words that carry it are still in R4 to R10.
+
+A set has one owner at a time: adaptation while it runs or its last commit
+is still to flip, the ring otherwise. From the arming of a switch until the
+old set has drained, both sets are locked. The writes and commands that
+these rules refuse are listed in :doc:`interface`. Because a lane serves one
+ring access at a time, a switch armed after a write's ok response always
+acts more than four cycles after that write, so the thresholds are in place.
+
+Adaptation
+----------
+
+Adaptation is sign-sign and runs in rounds of P = W + 128 taken words. The
+first W words of a round form the window (``ADAPT_WINDOW``, 1 to 4,095, 256
+after reset). For each window word the tiles add the word's products into
+their correlation counters. The last window word's counts are in the
+counters once word W + 8 of the round is taken, and from word W + 9 the top
+reads the counters index by index, adds the twelve tiles' values in a
+four-stage pipeline and updates one integrator per cycle. All of this, and
+a commit, finishes well inside the 128 words.
+
+Each coefficient has a 20-bit integrator. Its bits 19:12 are the coefficient
+and bits 11:0 a fraction, so a count of 4,096 moves the coefficient by one.
+An update clamps to [-2^19, 2^19 - 1], and for ``a`` the lower bound is
+4,096 so that ``a`` stays at 1 or above. The largest sum of one round is 12
+tiles x 4 symbols x 4,095 words = 196,560, which fits in 20 bits and moves a
+coefficient by at most 48.
+
+``adapt_start`` loads every integrator from the active set as coefficient x
+4,096 + 2,048 and clears the tiles' counters. The added half puts the
+integrator in the middle of the coefficient's step, so a small sum of either
+sign leaves the coefficient as it was.
+
+When commits are enabled (every m-th round), the top writes bits 19:12 of
+every integrator into the inactive set over the broadcast bus once the
+round's updates are done, and the selector flips for the first word of the
+next round. The old set then drains as for a switch.
+
+As an example, with c1 = 10 the integrator starts at 10 x 4,096 + 2,048 =
+43,008. A round whose twelve tiles sum to +2,600 for ``c1`` takes it to
+45,608, whose bits 19:12 are 11, so the next commit writes ``c1`` = 11.
+
+Error histogram
+---------------
+
+The histogram is one ``fakeram7_256x32`` (single port, 8.36 x 42 um) at
+address {level, bin}. For every taken word whose number is a multiple of 4
+the lane samples one symbol (``SAMPLE``) and increments the counter of its
+final decision and of bin clamp(e, -32, 31) + 32. Counters saturate at
+2^32 - 1. The symbol's position in its tile is taken with the word into R6,
+and the tile number travels alongside the word to R10.
+
+The SRAM port follows a four-cycle slot plan, counted from reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Use
+   * - 0
+     - Read the counter of the waiting sample
+   * - 1
+     - Read data arrive and are incremented, with saturation
+   * - 2
+     - Write the counter back
+   * - 3
+     - Ring read or write
+
+A sample arrives at most once every four cycles, so at most one is waiting
+and one in flight. Two samples of one bin cannot overlap, because the second
+is read in a later slot 0 than the first one's write. A ring write lands
+after any write of the same frame, and the next sample increments the
+written value.
+
+A sweep writes zero to all 256 words at 256 consecutive edges, taking every
+slot. It runs after reset (E\ :sub:`0` to E\ :sub:`255`), because the SRAM
+has no reset, and on every ``hist_clear``. Samples in flight are cancelled,
+no sample is taken, ring accesses are answered busy and ``HIST_SAMPLES``
+returns to 0. Sampling restarts with the next word whose number is a
+multiple of 4. In scan shift the SRAM's enable is held off, because the
+macro is not on a chain.
+
+Register ring
+-------------
+
+The flit format, the node's behaviour and the register map are in
+:doc:`interface`. A request with hop 0 is never forwarded, so two requests
+to one lane in consecutive slots cannot reach another lane. An idle node
+takes its request and answers in a later empty slot, and a busy node
+answers busy in the same slot.
+
+The ring side hands a taken request to ``clk`` by a four-phase handshake.
+It holds kind, address and data and raises the request line. The ``clk``
+side synchronizes the line with two flops, captures the held fields,
+executes the access, holds the response and raises the acknowledge. The
+ring side synchronizes the acknowledge, drops the request and queues the
+response, and the ``clk`` side then drops the acknowledge. The node stays
+busy until the acknowledge reads low again. The held fields are stable for
+at least two ``clk`` cycles before the synchronized line rises, so every
+crossing path is bounded to one ``clk`` period in the constraints.
+
+Reset of one domain alone
+-------------------------
+
+Each domain has its own two-flop reset synchronizer and a synchronous reset
+behind it, because the ASAP7 scan flops have no asynchronous reset. The
+enable of every clock gate includes the reset, so registers behind a gate
+reset too. A reset of one domain alone leaves the other running, and no
+port accepts a transfer while the logic behind it is in reset.
+
+``rst_n`` alone
+   Any low pulse clears the synchronizer at once. The domain then stays in
+   reset until edge 39 after ``rst_n`` returns high (see `Reset tree`_), so
+   the leaves of the reset tree stay low for at least 35 cycles (about
+   32 ns, nearly eight ``ring_clk`` periods) however short the pulse. The
+   ring node synchronizes a leaf of the reset tree into ``ring_clk``. While
+   it reads low, a request for this lane gets an error response in its own
+   slot, and a request already crossing and not yet acknowledged gets an
+   error response in a later empty slot. Flits for other lanes pass as
+   usual. After reset the ``clk`` side takes a request only once it has
+   seen the request line low (its synchronizer resets to 1), so a request
+   that was up across the reset is not executed again. The ring side sees
+   the lane out of reset only two ``ring_clk`` edges after the leaf rises,
+   by which time every unit has left reset. The datapath restarts from
+   zeros, the raw pipe gives 0 until it refills, and the histogram sweeps.
+
+``ring_rst_n`` alone
+   The ring node clears its output, its request line and any waiting
+   response, and ignores ``ring_i``, so the chain through this lane is cut
+   for the duration. The held request fields have no reset, because the
+   ``clk`` side may still be capturing them. The synchronized ring reset
+   also passes a two-flop synchronizer into ``clk``. While it reads low the
+   ``clk`` side captures nothing new, cancels a transfer in progress and
+   drops its acknowledge. An access already executed stays executed but is
+   not answered. After the release the node's acknowledge synchronizer
+   starts at 1, so the node answers busy until the acknowledge reads low,
+   and an old acknowledge can never answer a new request. The lane-state
+   synchronizer also starts at 1, so the node answers busy rather than
+   error in that time. The datapath, adaptation and histogram carry on.
+
+Both together
+   Each domain behaves as if reset alone, and the order of release is free.
+
+Floorplan
+---------
+
+One row of twelve tiles runs east-west, tile 0 at the west. A mid-array top
+region between tiles 5 and 6 holds the resolver, the coefficient masters,
+the adaptation unit, the histogram and its SRAM, the ring node and its
+synchronizers, both raw-bus flop stages, the staging registers, the reset
+synchronizers and the clock root. Everything with a wire to many tiles
+therefore sits in the middle, and the longest top nets (edge or tile 0 to
+the region) are about 280 um. Port strips of 6 um along all four edges hold
+the port buffers, and the ten plain channels between the other tile pairs
+are 10 um wide (the limit is 12 um) and hold repeaters for the top's nets.
+The SRAM stands at the north end of the region against tile 6, pins facing
+west into the region.
+
+Equalizer bits enter each tile from the south right below it, and decisions
+leave north right above it. The raw bus and the ring run west to east. The
+clocks, resets and scan pins sit at the south edge of the region, ``clk``
+in the middle. The exact pin orders are in :doc:`integration`.
+
+Outline
+~~~~~~~
+
+The first sizing took the estimate of 22,000 cells at 58% utilization,
+which makes a tile of about 38 x 130 um. With 6 um strips, ten 10 um
+channels and a 32 um region that gives an outline of about 600 x 146 um
+(4.1:1) and puts the region about 51% full.
+
+The first synthesis of the tile came to about half the estimate (11,251
+cells at N_TAIL = 15 and 12,679 in a trial at 19), which is why N_TAIL was
+set to 19, the accepted value nearest the estimate. The tile flow still
+holds the outline derived at N_TAIL = 15: 1,945 um2 of cells once the scan
+flops are in, 3,353 um2 of core at 58%, and at the 38 um width a tile of
+38.0 x 91.5 um, so a lane of 600.2 x 104.0 um (5.8:1). At N_TAIL = 19 the
+cells grow by about 13%, which at the same width makes the tile about 103 um
+tall and the lane about 600 x 115 um (5.2:1, estimate). Either is outside
+the "about 4:1" of the requirements, and the region would be about 68% full
+instead of 51% (estimate, scaled by the region's area). A tile of the same
+area about 32 um wide and 123 um tall would give about 528 x 135 um (3.9:1)
+and shorten the longest top nets by some 35 um. The outline stays open until
+it joins the limits at RTL freeze.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Tiles route on M1 to M5 with their pins on M4 and M5. The top's signals use
+M6 (east-west) and M7 (north-south) over the tiles, and M8 and M9 carry
+power. The table gives the M6 demand where it peaks, at the west side of
+the mid-array region, for the five-tile reach of N_TAIL = 19 as built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets crossing
+     - Bits
+   * - Raw bus (``raw_i`` to the first stage)
+     - 336
+   * - Ring in
+     - 48
+   * - Tile maps of tiles 0 to 5
+     - 48
+   * - Entry hypotheses back
+     - 12
+   * - Correlation read data
+     - 96
+   * - Histogram sample
+     - 48
+   * - Staged previous word to tiles 0 to 4 (``td_i`` and ``ov_i``)
+     - 56
+   * - Tentative decisions of tiles 1 to 5 to tiles east of the region
+     - 40
+   * - Broadcast and controls (``cw_*``, ``cc_*``, ``mon_symbol_i``,
+       ``sel_i``, ``ctl_enable_i``, reset leaves, ``scan_en``)
+     - 33
+   * - Scan chains of tiles 0 to 5
+     - 12
+   * - Total
+     - 729
+
+M6 has a pitch of 64 nm, so a 130 um tile offers 2,031 tracks and a 103 um
+tile about 1,610. The demand is 36% or 45% of them, before repeaters and the
+clock.
+
+Clocks, test and power
+----------------------
+
+``clk`` enters at the south edge of the mid-array region. The top's clock
+tree drives the twelve tile clock pins and the top's flops, balanced against
+each tile's insertion delay from its timing view, for at most 100 ps of skew
+across the hierarchy, measured on flat timing. ``ring_clk`` (250 MHz,
+asynchronous to ``clk``) clocks only the ring node and its synchronizers in
+the region. No port uses a divided clock.
+
+Wrapped integrated clock gates, with ``scan_en`` as test enable, gate the
+tile pipeline and the top's staging and resolver when the lane is off, each
+coefficient register of the tiles and the masters, the threshold registers,
+the correlation counters, each integrator and the histogram's address and
+data registers.
+
+Every flop is a scan flop (SDFH in place of DFFHQN, swapped after the
+floorplan), except the first stage of every synchronizer and both flops of
+the two reset synchronizers, which keep their asynchronous clear. There are
+16 chains, one per tile, three for the top's ``clk`` flops and one for its
+``ring_clk`` flops, so no chain mixes clocks. They are stitched by location
+after global placement. In scan shift ``scan_en`` is 1 and both clocks run
+at 100 MHz.
+
+The tile's grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which
+are its supply pins. The top adds its own rails and M5 straps in the region,
+channels and strips, and M8 and M9 straps over the whole die, with via
+stacks from M8 down to the tiles' M5 straps. The lane may drop 3% per rail.
+A tile's cells see the top's drop to the tile pins plus the tile's own drop,
+so the two add, and each level gets half: 1.5% for the tile and 1.5% for the
+top. The SRAM is taken as 2.5 mW, an estimate, because the macro has no
+power view.
+
+SLVT cells may be at most 32% of the cells of the tile and of the top.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Ceiling in the limits
+     - First synthesis
+   * - Tile
+     - 22,000
+     - 44,000
+     - 11,251 at N_TAIL = 15, 12,679 at 19 (trial)
+   * - Top
+     - 14,000
+     - 28,000
+     - not yet run
+   * - Lane (12 tiles, the top and the SRAM)
+     - 278,000
+     -
+     -
+
+The ceilings are twice the estimates because synthesis settings alone move
+the count by half. The tail-tap count moves the tile's size most, and 11 to
+19 taps are accepted. Throughput does not depend on it.
+
+Known risks
+-----------
+
+Boundary loop
+   The loop runs from the previous word's last decision through three group
+   maps back to its register, and in a flat design the wire between the
+   maps would span the array. We compose the maps in R8, right after the
+   wire from the tiles, and keep only the loop register and its three 2-bit
+   selects in R9, all inside the mid-array region. The loop is its own path
+   group (``boundary_loop``) in the lane's constraints, so flat timing
+   reports it apart.
+
+Fixed latency
+   The 11-cycle bound keeps the group maps from being pipelined out of the
+   loop. The pipeline takes ten cycles, so one spare stage remains for
+   retiming outside the loop.
+
+Fanout and neighbour traffic
+   The loop register drives the first of the three selects and the entry
+   hypotheses of tiles 0 to 3, and each intermediate value drives the next
+   select and the entry hypotheses of its own group, all beside it. The
+   twelve entry-hypothesis registers drive one 4:1 select per output bit in
+   each tile in R10, and the tiles Gray code their
+   results in R8 so that nothing else stands after ``hyp_i``. Tentative
+   decisions leave each tile from R2 flops and enter up to five tiles east
+   into R3 flops, a full cycle for about 200 um. Overlap symbols fan out two
+   ways at the port buffer.
+
+Pass-through bus
+   The 336-bit raw word passes two flop stages in the mid-array region. The
+   placement script puts them in two columns, the first at the region's
+   west side and the second just west of the SRAM, each bit at the height of
+   its pins, so that the bus runs straight on M6 over the tiles. It takes
+   336 of the M6 tracks counted above. Its budgets leave about 381 ps inside
+   the lane at each end (estimate: 45 for the port buffer, 250 for about
+   280 um and 35 setup, or 80, 250 and 45 on the way out), so the spread of
+   clock arrival at the raw flops must stay small.

@@ -1,0 +1,161 @@
+Design review
+=============
+
+Faults found in the plan before design work (DR) and on a second reading of
+it (S), each with the case that fails and how the design answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The tiles' coefficient copies are clocked only on a write, and with
+       the lane off every stage is gated. A reset then leaves them at their
+       old values while the masters and the selector reset, and every later
+       word differs from the model.
+     - serious
+     - Every clock gate's enable includes the reset, so gated registers
+       reset too.
+     - Bench run ``reset_clk``
+   * - DR-2
+     - ``rst_n`` falls while a ring write crosses. The node answers error,
+       but the request line stays up and the write runs again after reset.
+       A write in the first cycle after reset can also reach tiles still in
+       reset and be answered ok.
+     - serious
+     - A leaf of the reset tree, synchronized into ``ring_clk``, aborts the
+       pending request with an error. After reset the ``clk`` side takes a
+       request only once it has seen the line low. The ring side sees the
+       lane out of reset only after every unit has left reset.
+     - Bench runs ``reset_clk``, ``reset_pulse``, ``reset_ring``
+   * - DR-3
+     - The host loads set B over several writes while an adaptation commit
+       overwrites B and switches. The later writes are refused, the earlier
+       ones are lost, and the host's own switch returns to a stale set A. A
+       commit during a requested switch would write a set still in the
+       pipeline.
+     - serious
+     - One owner at a time: adaptation while it runs, the ring otherwise.
+       Refused writes answer error. An armed switch and a drain lock both
+       sets. ``adapt_start`` is refused while a switch is armed or drains,
+       and a round (at least 129 words) outlasts the 10-word drain, so a
+       commit never meets a drain.
+     - Bench runs ``adapt``, ``drain``, ``workload``
+   * - DR-4
+     - Two requests for one lane in consecutive ring slots. The second
+       either overwrites the held data while ``clk`` samples it, or is
+       decremented from hop 0, wraps and reaches another lane.
+     - serious
+     - A hop-0 request is never forwarded. A busy node answers busy in the
+       same slot and the host retries.
+     - Bench run ``ring``
+   * - DR-5
+     - At N_TAIL = 16 symbol 20 needs t(3) of tile 0, five tiles west, and
+       tile 4 needs the previous word's symbol 47. Only four tiles were
+       wired, and only tiles 8 to 11 staged for tiles 0 to 3.
+     - serious
+     - The reach is S = ceil((N_TAIL + 1) / 4) tiles, tiles 0 to S-1 take
+       the previous word of tiles 12-S to 11, and wiring, M6 count and the
+       R3 budget are sized for five.
+     - Model tests at N_TAIL = 11 to 19, and bench run ``workload`` at
+       N_TAIL = 11, 15 and 19
+   * - DR-6
+     - R3 took other tiles' decisions over up to 280 um, then the c or 3c
+       select and a 16-operand carry-save tree: about 1,050 ps at SS with
+       RVT cells against 876 ps, and about 950 ps even from the adjacent
+       tile.
+     - serious
+     - ``td_i`` is registered at the tile input (R3), and the reduction is
+       split over R4 and R5. Word to decisions is 10 of 11 cycles.
+     - Placed timing of the tile and flat timing of the lane at SS, with the
+       R4 and R5 paths in the run record (not yet recorded)
+   * - DR-7
+     - The SRAM has no reset, so the first update reads X and a ring read
+       returns X. A clear in one slot of four takes 1,024 cycles while
+       sampling goes on, and early bins gain up to 255 more counts.
+     - serious
+     - After reset and on a clear, a sweep writes zero to all 256 words in
+       every slot with sampling held off. Ring accesses during it are
+       answered busy.
+     - Bench run ``hist``, and a four-state simulation after reset (not
+       yet written)
+   * - DR-8
+     - The selector flips and the lane is turned off three cycles later.
+       Words that carry the old set stay in R4 to R10 while a cycle counter
+       runs out, a ring write to the old set is accepted, and those words
+       finish with new values.
+     - minor
+     - The drain counter counts only taken words.
+     - Bench run ``drain``
+   * - DR-9
+     - Integrators without saturation wrap from 127 to -128. A ring write
+       of a <= 0 collapses or reverses the thresholds, so two slicer
+       decoders disagree.
+     - minor
+     - Integrators saturate, the one of ``a`` at 4,096 (a = 1) from below,
+       and a write of a below 1 is refused.
+     - Bench runs ``rails``, ``ring``
+   * - DR-10
+     - Tile 0 re-slices the previous word's symbols 46 and 47. With c1 = 10
+       in set A and 40 in set B, x(47) = 100 gives +3 or -1 depending on the
+       set, and t(0) flips.
+     - minor
+     - The whole tentative chain uses the set of the word being equalized,
+       and the model does the same.
+     - Bench run ``workload`` (at two of its five switches tile 0's
+       decisions depend on this)
+   * - DR-11
+     - A set holds N_TAIL + 2 coefficients, but the plan asked for
+       18 + (N_TAIL - 15) integrators, one of them with no input.
+     - minor
+     - N_TAIL + 2 integrators.
+     - Bench runs ``ring``, ``adapt`` (every integrator read)
+   * - DR-12
+     - The limits lock 44,000 cells (tile) and 28,000 (top), twice the
+       estimates, so the size check passes a design three times the
+       estimate.
+     - minor
+     - None. The figure is the size check's ceiling, set wide because
+       synthesis settings alone move the count by half. The estimate is
+       held by the project's own cell count, the outline by the die-area
+       goal added at RTL freeze.
+     - Cell count per level in the runs table. The first tile synthesis
+       gave 11,251 cells at N_TAIL = 15 and 12,679 at 19, and the top and
+       the die-area goal are still to come.
+   * - S-1
+     - The first adaptation commit wrote the integrators over the trained
+       working set although they had never been loaded, so the lane fell
+       back to coefficients near 0.
+     - serious
+     - ``adapt_start`` loads every integrator from the active set
+       (coefficient x 4,096 + 2,048) and clears the correlation counters.
+     - Bench run ``adapt`` (integrators at round 0, and a second start from
+       the trained set)
+   * - S-2
+     - A ``clk`` reset shorter than a ring clock period could pass unseen by
+       the ring side, leaving both sides of the handshake waiting.
+     - serious
+     - The ``clk`` domain stays in reset for 34 cycles after its
+       synchronizer releases, so the ring side always sees it.
+     - Bench run ``reset_pulse`` (3 ns pulses)
+   * - S-3
+     - After a ring reset alone, an acknowledge left from the old request
+       could answer a new one.
+     - serious
+     - The ring reset is synchronized into ``clk`` and cancels the ``clk``
+       side's transfer. The ring side's acknowledge synchronizer resets to
+       1, so the node answers busy until the acknowledge reads low.
+     - Bench run ``reset_ring``
+   * - S-4
+     - A balanced clock tree adds its insertion delay to the path from the
+       second raw stage to ``raw_o``, which could use up the 495 ps budget.
+     - serious
+     - None in the design. The budgets count from the mean clock arrival at
+       the port registers, so insertion delay costs only through the skew
+       between port registers, which the clock plan bounds.
+     - Flat timing after clock-tree synthesis (not yet run)

@@ -1,0 +1,10 @@
+gadolinite-dfe lane
+===================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
