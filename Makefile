@@ -1,0 +1,96 @@
+# Lane build: synthesis, layout and views of each level
+
+PROJECT := $(CURDIR)
+BUILD := $(PROJECT)/build
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-tile place-tile abstract-tile equiv-tile ci-tile
+
+# Tile sources and flow
+TILE_RTL := rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(sort $(wildcard rtl/dfe_tile*.sv))
+TILE_SDC := constraints/dfe_tile.func.sdc
+TILE_FLOW := flow/dfe_tile
+
+# Tile results
+TILE_SYNTH := $(BUILD)/synth_tile
+TILE_NETLIST := $(TILE_SYNTH)/dfe_tile.v
+TILE_BUILD := $(BUILD)/dfe_tile
+TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dfe_tile/base
+TILE_PLACED := $(TILE_BUILD)/placed.def
+TILE_PICTURE := $(TILE_BUILD)/placed.png
+TILE_LEF := $(TILE_BUILD)/abstract/dfe_tile.lef
+TILE_LIB_SS := $(TILE_BUILD)/abstract/dfe_tile_ss.lib
+TILE_LIB_TT := $(TILE_BUILD)/abstract/dfe_tile_tt.lib
+TILE_LIB_FF := $(TILE_BUILD)/abstract/dfe_tile_ff.lib
+
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD)/orfs \
+            PROJECT=$(PROJECT) TILE_NETLIST=$(TILE_NETLIST) $(call orfs_given_netlist,$(TILE_RESULTS))
+
+synth-tile: $(TILE_NETLIST)
+place-tile: $(TILE_PLACED) $(TILE_PICTURE)
+abstract-tile: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+ci-tile: $(TILE_PLACED)
+
+# The placed netlist against the RTL, in operation (scan_en at 0)
+equiv-tile: $(TILE_RESULTS)/3_place.odb
+	$(call equivalence,dfe_tile,$(addprefix $(PROJECT)/,$(TILE_RTL)),$<,$(TILE_BUILD)/equivalence,scan_en=0,scan_out)
+
+# Inputs of each tile stage, by content
+TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
+TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
+                         $(TILE_FLOW)/post_floorplan.tcl flow/common/scan.tcl tools/tools.mk
+TILE_PLACE_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/post_global_place.tcl $(TILE_FLOW)/post_detail_place.tcl \
+                     flow/common/scan.tcl flow/common/checks.tcl
+
+$(TILE_BUILD)/inputs/synth: FORCE
+	$(call stamp,$@,$(TILE_SYNTH_INPUTS))
+
+$(TILE_BUILD)/inputs/floorplan: FORCE
+	$(call stamp,$@,$(TILE_FLOORPLAN_INPUTS))
+
+$(TILE_BUILD)/inputs/place: FORCE
+	$(call stamp,$@,$(TILE_PLACE_INPUTS))
+
+# Tile synthesis
+$(TILE_NETLIST): $(TILE_BUILD)/inputs/synth
+	$(call synthesize,dfe_tile,$(addprefix $(PROJECT)/,$(TILE_RTL)),$(PROJECT)/$(TILE_SDC),$(TILE_SYNTH))
+
+# Tile floorplan and placement
+# The flow takes our netlist and constraints as its own synthesis results.
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	$(call copy_if_changed,$<,$@)
+
+$(TILE_RESULTS)/1_2_yosys.sdc: $(TILE_SDC)
+	$(call copy_if_changed,$<,$@)
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc $(TILE_BUILD)/inputs/floorplan
+	rm -f $(TILE_RESULTS)/1_synth.* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
+	$(TILE_ORFS) floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/inputs/place
+	rm -f $(TILE_RESULTS)/3_*
+	$(TILE_ORFS) -o $(TILE_RESULTS)/2_floorplan.odb -o $(TILE_RESULTS)/2_floorplan.sdc place
+
+$(TILE_PLACED): $(TILE_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(ROUTER_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(TILE_BUILD)/placed_def.log 2>&1
+	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_BUILD)/scan_chains.txt
+
+$(TILE_PICTURE): $(TILE_PLACED)
+	LEFS='$(LEFS)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) flow/common/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
+
+# Tile abstract, one corner a session
+TILE_ABSTRACT = ODB_FILE=$< SDC_FILE=$(PROJECT)/$(TILE_SDC) ABSTRACT_DIR=$(TILE_BUILD)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
+                $(ROUTER_RUN) $(TILE_FLOW)/abstract.tcl
+
+$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_RESULTS)/3_place.odb
+	CORNER_NAME=ss CORNER_LIBS='$(LIBS_SS)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ss.log 2>&1
+
+$(TILE_LIB_TT): $(TILE_RESULTS)/3_place.odb
+	CORNER_NAME=tt CORNER_LIBS='$(LIBS_TT)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_tt.log 2>&1
+
+$(TILE_LIB_FF): $(TILE_RESULTS)/3_place.odb
+	CORNER_NAME=ff CORNER_LIBS='$(LIBS_FF)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ff.log 2>&1
+
+-include flow/dfe_lane/lane.mk

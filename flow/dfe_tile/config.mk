@@ -1,0 +1,42 @@
+# Equalizer tile: flow settings by stage
+
+TILE_FLOW := $(PROJECT)/flow/dfe_tile
+
+export PLATFORM = asap7
+export DESIGN_NAME = dfe_tile
+export DESIGN_NICKNAME = dfe_tile
+
+# Netlist and constraints
+export VERILOG_FILES = $(TILE_NETLIST)
+export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
+export SDC_FILE = $(PROJECT)/constraints/dfe_tile.func.sdc
+
+# Libraries and corners
+# Synthesis mixes the three flavours, so the flow needs every one of them.
+# Setup is judged at the slow corner, hold at both.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# 704 sites wide and 333 rows tall, with 8 sites and 2 rows kept clear of
+# cells at each edge for the pins. Synthesis gives 1,764 um2 of cells, 1,909
+# after the scan swap, which at 58% needs 3,291 um2 of core: 88.6 um at
+# 37.15 um wide, so 329 rows.
+export DIE_AREA = 0 0 38.016 89.91
+export CORE_AREA = 0.432 0.54 37.584 89.37
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# Routing layers: the tile stays below M6, which the top uses over it.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/post_detail_place.tcl
