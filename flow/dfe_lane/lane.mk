@@ -1,0 +1,94 @@
+# Lane top: synthesis with the tiles as macros, floorplan, placement and checks
+
+.PHONY: synth-lane floorplan-lane place-lane timing-lane check-lane ci-lane
+
+LANE_RTL := rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LANE_SDC := constraints/dfe_lane.func.sdc
+LANE_FLOW := flow/dfe_lane
+LANE_RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+LANE_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Lane results
+LANE_SYNTH := $(BUILD)/dfe_lane/synth
+LANE_NETLIST := $(LANE_SYNTH)/dfe_lane.v
+LANE_BUILD := $(BUILD)/dfe_lane
+LANE_RESULTS := $(LANE_BUILD)/orfs/results/asap7/dfe_lane/base
+LANE_PLACED := $(LANE_BUILD)/placed.def
+LANE_PICTURE := $(LANE_BUILD)/placed.png
+LANE_TIMING := $(LANE_BUILD)/placed_timing.rpt
+LANE_CHECK := $(LANE_BUILD)/check_layout.txt
+
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_BUILD)/orfs \
+            PROJECT=$(PROJECT) LANE_NETLIST=$(LANE_NETLIST) \
+            TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
+            $(call orfs_given_netlist,$(LANE_RESULTS))
+
+synth-lane: $(LANE_NETLIST)
+floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
+place-lane: $(LANE_PLACED) $(LANE_PICTURE) $(LANE_TIMING)
+timing-lane: $(LANE_TIMING)
+check-lane: $(LANE_CHECK)
+ci-lane: $(LANE_CHECK)
+
+# Inputs of each lane stage, by content
+LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk
+LANE_FLOORPLAN_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl floorplan.tcl footprint.tcl \
+                         pdn.tcl post_floorplan.tcl) flow/common/scan.tcl tools/tools.mk
+LANE_PLACE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl place.tcl post_place.tcl \
+                     repair.tcl settings.tcl) flow/common/scan.tcl
+
+$(LANE_BUILD)/inputs/synth: FORCE
+	$(call stamp,$@,$(LANE_SYNTH_INPUTS))
+
+$(LANE_BUILD)/inputs/floorplan: FORCE
+	$(call stamp,$@,$(LANE_FLOORPLAN_INPUTS))
+
+$(LANE_BUILD)/inputs/place: FORCE
+	$(call stamp,$@,$(LANE_PLACE_INPUTS))
+
+# Lane synthesis
+# The tiles stay instances, timed by the tile's slow view. The reset
+# synchronizers assert asynchronously, so their flops with a clear are
+# allowed here.
+$(LANE_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+$(LANE_NETLIST): $(LANE_BUILD)/inputs/synth $(TILE_LIB_SS)
+	$(call synthesize,dfe_lane,$(addprefix $(PROJECT)/,$(LANE_RTL)),$(PROJECT)/$(LANE_SDC),$(LANE_SYNTH),$(TILE_LIB_SS) $(LANE_RAM_LIB),dfe_tile)
+
+# Lane floorplan and placement
+# The flow takes our netlist and constraints as its own synthesis results.
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST)
+	$(call copy_if_changed,$<,$@)
+
+$(LANE_RESULTS)/1_2_yosys.sdc: $(LANE_SDC)
+	$(call copy_if_changed,$<,$@)
+
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc \
+                                 $(LANE_BUILD)/inputs/floorplan $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
+	rm -f $(LANE_RESULTS)/1_synth.* $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
+	$(LANE_ORFS) floorplan
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_BUILD)/inputs/place
+	rm -f $(LANE_RESULTS)/3_*
+	$(LANE_ORFS) -o $(LANE_RESULTS)/2_floorplan.odb -o $(LANE_RESULTS)/2_floorplan.sdc place
+
+$(LANE_PLACED): $(LANE_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(ROUTER_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LANE_BUILD)/placed_def.log 2>&1
+	cp $(LANE_RESULTS)/scan_chains.txt $(LANE_BUILD)/scan_chains.txt
+
+$(LANE_PICTURE): $(LANE_PLACED) $(LANE_FLOW)/picture.tcl
+	LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+# Placed timing at the slow corner, tiles by their slow view
+$(LANE_TIMING): $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_FLOW)/report.tcl
+	ODB_FILE=$< SDC_FILE=$(PROJECT)/$(LANE_SDC) REPORT_FILE=$@ CORNER_LIBS='$(LIBS_SS) $(TILE_LIB_SS) $(LANE_RAM_LIB)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) $(LANE_FLOW)/report.tcl > $(LANE_BUILD)/placed_timing.log 2>&1 \
+	|| { tail -20 $(LANE_BUILD)/placed_timing.log; exit 1; }
+
+# Floorplan and scan targets of the placed lane
+$(LANE_CHECK): $(LANE_PLACED) scripts/check_layout.tcl $(LANE_FLOW)/config.mk $(TILE_LEF)
+	CHECK_LEVEL=lane CHECK_DEF=$(LANE_PLACED) CHECK_CONFIG=$(LANE_FLOW)/config.mk \
+	CHECK_LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' CHECK_CHAINS=$(LANE_BUILD)/scan_chains.txt \
+	openroad -exit -no_init -no_splash scripts/check_layout.tcl > $@.log 2>&1 \
+	    || { grep -v '^\[INFO' $@.log; exit 1; }
+	grep -v '^\[INFO' $@.log > $@
+	cat $@

@@ -1,0 +1,40 @@
+# Lane power grid
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# Rails on M1 and M2 and straps on M5 serve the top's own rows in the
+# mid-array region, the channels and the strips. M8 and M9 run over the
+# whole die and are the lane's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# The via arrays above M5 are spread to the cut pitches that the V6 and V8
+# spacing rules want, which the default arrays break.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles
+# Each tile has its own straps on M5, and its pins there are joined to the
+# M8 straps by via stacks.
+define_pdn_grid -name tile -macro -cells dfe_tile -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Histogram SRAM
+# Its supply pins run east-west on M4. Straps of its own on M5 cross them
+# and are joined to the M8 straps.
+define_pdn_grid -name ram -macro -cells fakeram7_256x32 -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch {0.078 0.078}
