@@ -21,12 +21,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-# 704 sites wide and 333 rows tall, with 8 sites and 2 rows kept clear of
+# 560 sites wide and 419 rows tall, with 8 sites and 2 rows kept clear of
 # cells at each edge for the pins. Synthesis gives 1,764 um2 of cells, 1,909
-# after the scan swap, which at 58% needs 3,291 um2 of core: 88.6 um at
-# 37.15 um wide, so 329 rows.
-export DIE_AREA = 0 0 38.016 89.91
-export CORE_AREA = 0.432 0.54 37.584 89.37
+# after the scan swap, which at 58% needs 3,291 um2 of core: 112.0 um at
+# 29.38 um wide, so 415 rows. The width is set by the lane's outline, which
+# must come out about 4:1 with twelve tiles, ten channels and the region.
+export DIE_AREA = 0 0 30.24 113.13
+export CORE_AREA = 0.432 0.54 29.808 112.59
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
