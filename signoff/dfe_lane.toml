@@ -3,7 +3,7 @@ include = "signoff/dfe_lane.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth_lane/dfe_lane.v"
+synth = "build/dfe_lane/synth/dfe_lane.v"
 def = "build/dfe_lane/final.def"
 gds = "build/dfe_lane/final.gds"
 

@@ -25,3 +25,94 @@ reason = "the scan chain is stitched after placement; in the RTL scan_out is 0"
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# Port budgets of the tile, derived from the lane's (constraints/dfe_tile.func.sdc)
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "x_i"
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "ov_i"
+input_ns = [0.0, 0.385]
+
+[[timing.port]]
+name = "sel_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "td_i"
+input_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = "hyp_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "cw_*"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "cc_clear_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "cc_count_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "cc_index_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "ctl_enable_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "mon_symbol_i"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "td_o"
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "cc_data_o"
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "map_o"
+output_ns = [0.0, 0.435]
+
+[[timing.port]]
+name = "dec_o"
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "err_o"
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "mon_*"
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 0.505]
