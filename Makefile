@@ -94,3 +94,38 @@ $(TILE_LIB_FF): $(TILE_RESULTS)/3_place.odb
 	CORNER_NAME=ff CORNER_LIBS='$(LIBS_FF)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ff.log 2>&1
 
 -include flow/dfe_lane/lane.mk
+
+# Floorplan and scan targets of the placed tile
+TILE_CHECK := $(TILE_BUILD)/check_layout.txt
+
+check-tile: $(TILE_CHECK)
+
+$(TILE_CHECK): $(TILE_PLACED) scripts/check_layout.tcl $(TILE_FLOW)/config.mk
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_PLACED) CHECK_CONFIG=$(TILE_FLOW)/config.mk \
+	CHECK_LEFS='$(LEFS)' CHECK_CHAINS=$(TILE_BUILD)/scan_chains.txt \
+	openroad -exit -no_init -no_splash scripts/check_layout.tcl > $@.log 2>&1 \
+	    || { grep -v '^\[INFO' $@.log; exit 1; }
+	grep -v '^\[INFO' $@.log > $@
+	cat $@
+
+# Landing check
+# Function at both levels (the tile is tested where it stands, in the lane),
+# the tile through placement with its equivalence to the RTL, the lane
+# placed on the tile's abstract, early sign-off and the layout targets.
+SIGNOFF_CI := $(BUILD)/signoff/ci
+
+.PHONY: check-tile ci ci-function ci-layout ci-early
+
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	signoff run signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/tile_function
+	signoff run signoff/dfe_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/lane_function
+
+ci-layout:
+	$(MAKE) ci-tile equiv-tile check-tile abstract-tile
+	$(MAKE) place-lane check-lane
+
+ci-early: ci-layout
+	signoff run signoff/dfe_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile_early
+	signoff run signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
