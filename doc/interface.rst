@@ -134,8 +134,11 @@ reference model starts from the same state: the previous word's symbols are
 0, their tentative decisions are 0 (level -3) and the last decision of the
 previous word is 0 (level -3).
 
-While the ``ring_clk`` domain is in reset, ``ring_o`` is 0 and ``ring_i`` is
-ignored. A ring reset alone cancels any request that was crossing to ``clk``.
+From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls,
+``ring_o`` is 0 and ``ring_i`` is ignored. A ring reset alone cancels any
+request that was crossing to ``clk``; a request whose ring reset falls
+before the first rising edge of ``clk`` after the ``ring_clk`` edge that took
+it is never executed.
 The ``clk`` side drops the request without a response. A write already
 applied stays applied. After a ring reset the node answers ``busy`` until
 the ``clk`` side has confirmed that its handshake is idle (a few ring

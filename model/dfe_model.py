@@ -4,6 +4,7 @@ SYMBOLS = 48
 TILES = 12
 SYMBOLS_PER_TILE = 4
 PIPELINE_DEPTH = 10
+SAMPLE_STAGE = 6
 N_TAIL_RANGE = range(11, 20)
 
 CANCEL_MIN = -1024
@@ -107,7 +108,7 @@ RESET_HISTORY = History((0,) * SYMBOLS, (0,) * SYMBOLS, (0,) * SYMBOLS)
 class Word(History):
     """One equalized word and the port values it produces."""
 
-    __slots__ = ("y", "e", "dec", "err", "n_tail", "index", "sel")
+    __slots__ = ("y", "e", "dec", "err", "n_tail", "index", "sel", "sample_symbol")
 
     def __init__(self, x, t, y, d, e, n_tail):
         super().__init__(x, t, d)
@@ -118,6 +119,7 @@ class Word(History):
         self.err = sum(1 << k for k, value in enumerate(e) if value < 0)
         self.index = None
         self.sel = None
+        self.sample_symbol = None
 
 
 def _check_range(values, count, name):
@@ -379,6 +381,9 @@ class LaneModel:
             self.previous = word
             self.pipeline = [word] + self.pipeline[:-1]
             self.words += 1
+            entering_r6 = self.pipeline[SAMPLE_STAGE - 1]
+            if entering_r6 is not None:
+                entering_r6.sample_symbol = self.sample_index
             if self.drain_left:
                 self.drain_left -= 1
             if self.adapting:
@@ -444,7 +449,7 @@ class LaneModel:
             self.adapting = False
 
     def _enter_sample(self, word):
-        symbol = self.sample_index
+        symbol = word.sample_symbol
         error = word.e[symbol]
         address = word.d[symbol] * 64 + saturate(error, -32, 31) + 32
         self.hist[address] = min(self.hist[address] + 1, HIST_MAX)

@@ -676,6 +676,38 @@ class HistogramTest(unittest.TestCase):
         self.assertEqual(model.read(dm.HIST_SAMPLES), ("ok", 11))
         self.assertEqual(model.read(dm.HIST + 138), ("ok", 11))
 
+    def test_sample_index_taken_into_r6(self):
+        # symbol 5 gives address 138 as above; x = -10 at symbol 40 gives d = 1, e = 22
+        model = LaneModel()
+        model.write(dm.SAMPLE, 5)
+        word = [0] * 48
+        word[5] = 10
+        word[40] = -10
+        run(model, 300, word=word)
+        self.assertEqual(model.write(dm.SAMPLE, 40), "ok")
+        results = run(model, 8, word=word)
+
+        # E_301 samples word 292, which entered R6 at E_297 with the old index
+        samples = [(r.cycle, r.sample) for r in results if r.sample is not None]
+        self.assertEqual(samples, [(301, 2 * 64 + 10), (305, 1 * 64 + 54)])
+
+    def test_sample_index_held_with_lane_off(self):
+        model = LaneModel()
+        model.write(dm.SAMPLE, 5)
+        word = [0] * 48
+        word[5] = 10
+        word[40] = -10
+        run(model, 298, word=word)
+        arm(model, dm.CMD_LANE_OFF, 298)
+        run(model, 20, word=word)
+        self.assertEqual(model.write(dm.SAMPLE, 40), "ok")
+        arm(model, dm.CMD_LANE_ON, 320)
+        results = run(model, 10, word=word)
+
+        # word 292 waits in R6 and keeps the index it entered with
+        samples = [(r.cycle, r.out_word, r.sample) for r in results if r.sample is not None]
+        self.assertEqual(samples, [(323, 292, 2 * 64 + 10), (327, 296, 1 * 64 + 54)])
+
     def test_sample_index_refused_above_47(self):
         model = LaneModel()
         self.assertEqual(model.write(dm.SAMPLE, 48), "error")

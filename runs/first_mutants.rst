@@ -39,3 +39,25 @@ Excerpt::
 
    PASS  mutants      2 of 2 items passed, 380 s
    note: survivor 97 (control): rtl/dfe_tile_coefficients.sv:51: 'cw_index_i == 5'(index)' stuck at 0 ...
+
+Better tests
+------------
+
+The rails, hist and reset_ring runs were extended (no new run): a slicer
+and error-boundary sweep over eight level units and first taps including
+negative ones, every coefficient of both sets written with a distinct value
+and read back, SAMPLE moved to another tile with the lane off, ``ring_o``
+checked at the first edge of every ring reset, and a write overtaken by a
+ring reset. Two mutant runs on the result (one on the tile RTL as changed
+for timing) caught 48 of the 52 drawn, with 3 proved equivalent; 7 of the 9
+survivors above are caught. Two stay, and no stimulus at the ports can show
+them:
+
+- 90: the flag's reset value only reloads set A's thresholds at the second
+  edge after reset, with the values they already hold, since set A is
+  active and refuses ring writes then.
+- 101: the carried tile number's reset value only meets the pipeline's
+  reset contents, for which no sample is taken, and the first real samples
+  fall inside the sweep after reset.
+
+Bench time went from 3.9 s to 4.7 s for all nine runs.

@@ -18,6 +18,9 @@ module dfe_lane_tb;
   localparam int MAX_ERRORS = 10;
   localparam int RING_TIMEOUT = 4000;
   localparam int LATE_ANSWER_WAIT = 16;
+  localparam real RING_HALF_NS = 2.0;
+  localparam real CANCEL_DELAY_NS = 0.05;
+  localparam real CLK_MARGIN_NS = 0.05;
 
   // Ring flit kinds and host operations
   localparam logic [1:0] KIND_OK = 2'b10;
@@ -43,6 +46,7 @@ module dfe_lane_tb;
   localparam int MODE_CHANNEL = 1;
   localparam int MODE_CONSTANT = 2;
   localparam int MODE_RANDOM = 3;
+  localparam int MODE_BOUNDARY = 4;
 
   // Design under test
   logic clk = 1'b0;
@@ -239,9 +243,17 @@ module dfe_lane_tb;
   initial begin : ring_clock
     #1.3;
     forever begin
-      #2.0;
+      #(RING_HALF_NS);
       ring_clk = ~ring_clk;
     end
+  end
+
+  realtime clk_rise = 0.0;
+  realtime clk_period_seen = 0.0;
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise;
+    clk_rise = $realtime;
   end
 
   // Equalizer traffic, the same arithmetic as the case generator
@@ -252,6 +264,7 @@ module dfe_lane_tb;
   int traffic_value = 0;
   int traffic_taps [20];
   int traffic_history [20];
+  int traffic_prior = -1;
   int phase_next = 0;
 
   function automatic int unsigned xorshift(int unsigned state);
@@ -270,7 +283,32 @@ module dfe_lane_tb;
       traffic_taps[j] = int'($signed(record[8*j +: 8]));
       traffic_history[j] = 0;
     end
+    traffic_prior = -1;
   endtask
+
+  function automatic int slicer(int value, int level_unit);
+    if (value >= 2 * level_unit)
+      return 3;
+    if (value >= 0)
+      return 2;
+    if (value >= -2 * level_unit)
+      return 1;
+    return 0;
+  endfunction
+
+  // Symbol on a boundary of the set (a, c1) held in taps 0 and 1
+  function automatic int boundary_value(int unsigned state);
+    int offset;
+    int value;
+    if (traffic_prior < 0) begin
+      traffic_prior = 0;
+      return -128;
+    end
+    offset = traffic_taps[0] * (int'((state >> 8) % 7) - 3) - int'(state[0]);
+    value = traffic_taps[1] * (2 * traffic_prior - 3) + offset;
+    traffic_prior = slicer(offset, traffic_taps[0]);
+    return value;
+  endfunction
 
   task automatic traffic_word(output logic [8*SYMBOLS-1:0] word);
     int value;
@@ -281,6 +319,8 @@ module dfe_lane_tb;
         traffic_state = xorshift(traffic_state);
         if (traffic_mode == MODE_RANDOM) begin
           value = int'($signed(traffic_state[7:0]));
+        end else if (traffic_mode == MODE_BOUNDARY) begin
+          value = boundary_value(traffic_state);
         end else begin
           for (int j = 19; j > 0; j--)
             traffic_history[j] = traffic_history[j-1];
@@ -607,6 +647,29 @@ module dfe_lane_tb;
     end
   endtask
 
+  // One ring_clk edge in ring reset, with another node's request on ring_i
+  task automatic ring_reset_cycle(logic [47:0] passing);
+    ring_rst_n = 1'b0;
+    ring_i = passing;
+    @(negedge ring_clk);
+    ring_now++;
+    if (ring_o !== '0)
+      fail($sformatf("ring_o %s after the first ring_clk edge of a ring reset", flit_text(ring_o)));
+    ring_i = '0;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Whether the next ring_clk edge leaves room for a ring reset before the following clk edge
+  function automatic bit clk_clear_of_take();
+    realtime offset;
+    if (clk_period_seen <= 0.0)
+      return 1'b0;
+    offset = $realtime + RING_HALF_NS - clk_rise;
+    while (offset >= clk_period_seen)
+      offset -= clk_period_seen;
+    return offset >= CLK_MARGIN_NS && offset <= clk_period_seen - CANCEL_DELAY_NS - CLK_MARGIN_NS;
+  endfunction
+
   function automatic bit past(logic [255:0] op);
     return progress_key(seg, cyc) > progress_key(int'(op[199:192]), int'($signed(op[191:160])));
   endfunction
@@ -742,6 +805,7 @@ module dfe_lane_tb;
     int flags;
     int issued;
     bit ok;
+    realtime taken_at;
     wait (case_loaded);
     ring_rst_n = 1'b0;
     repeat (6)
@@ -789,9 +853,7 @@ module dfe_lane_tb;
         end
         OP_RING_RESET: begin
           wait_issue(op);
-          ring_rst_n = 1'b0;
-          ring_cycle();
-          ring_rst_n = 1'b1;
+          ring_reset_cycle(op[95:48]);
         end
         OP_CANCEL: begin
           repeat (2) ring_cycle();
@@ -799,18 +861,38 @@ module dfe_lane_tb;
           outstanding = 1'b1;
           outstanding_address = op[137:128];
           answer_valid = 1'b0;
-          send(op[143:96]);
-          repeat (int'(op[159:144]) - 1)
-            ring_cycle();
-          if (answer_valid)
-            fail($sformatf("ring operation %0d answered before the ring reset, so it was not crossing",
-                           int'(op[15:0])));
-          else
-            $display("Ring operation %0d cancelled by ring_rst_n at cycle %0d", int'(op[15:0]), cyc);
+          if (op[159:144] == 0) begin
+            // The ring reset overtakes the request before the clk side can have sampled it.
+            while (!clk_clear_of_take())
+              ring_cycle();
+            ring_i = op[143:96];
+            @(posedge ring_clk);
+            taken_at = $realtime;
+            #(CANCEL_DELAY_NS);
+            ring_rst_n = 1'b0;
+            ring_i = '0;
+            if (clk_rise > taken_at)
+              fail($sformatf("ring operation %0d: a clk edge fell between its take and the ring reset",
+                             int'(op[15:0])));
+            @(negedge ring_clk);
+            ring_now++;
+            if (ring_o !== '0)
+              fail($sformatf("ring_o %s after the edge that took ring operation %0d",
+                             flit_text(ring_o), int'(op[15:0])));
+            $display("Ring operation %0d overtaken by ring_rst_n %0.3f ns after it was taken, cycle %0d",
+                     int'(op[15:0]), CANCEL_DELAY_NS, cyc);
+          end else begin
+            send(op[143:96]);
+            repeat (int'(op[159:144]) - 1)
+              ring_cycle();
+            if (answer_valid)
+              fail($sformatf("ring operation %0d answered before the ring reset, so it was not crossing",
+                             int'(op[15:0])));
+            else
+              $display("Ring operation %0d cancelled by ring_rst_n at cycle %0d", int'(op[15:0]), cyc);
+          end
           outstanding = 1'b0;
-          ring_rst_n = 1'b0;
-          ring_cycle();
-          ring_rst_n = 1'b1;
+          ring_reset_cycle(op[95:48]);
         end
         default: begin
           fail($sformatf("unknown ring operation %0d", kind));
