@@ -23,6 +23,9 @@
 #                           when its content does
 #   stamp                   recipe, $(call stamp,FILE,INPUTS): FILE changes only when the content
 #                           of INPUTS does, so a stage that depends on it reruns only then
+#   tree_options            in a flow setting, $(call tree_options,SKEW,SLEW): the tree builder's
+#                           options for a bound on skew and a clock slew at the registers to aim
+#                           at (ps), to give as CTS_ARGS
 # The top-level Makefile adds the tile's abstract: TILE_LEF, TILE_LIB_SS, TILE_LIB_FF, TILE_LIB_TT.
 
 THREADS ?= 4
@@ -92,8 +95,10 @@ endef
 comma := ,
 space := $(eval) $(eval)
 
+# The tree builder spends skew on setup paths unless -max_skew bounds it.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-       OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' PNR_TOOL=laypnr
+       OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' PNR_TOOL=laypnr \
+       tree_options='-max_skew $$(1) -max_slew $$(2)'
 orfs_given_netlist = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
 define copy_if_changed
@@ -105,4 +110,21 @@ define stamp
 @mkdir -p $(dir $(1))
 @sha256sum $(2) > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Simulation
+#   SIMULATOR             poppy, in four states, every register from X
+#   SIMULATION_SECONDS    time limit of one run
+#   NETLIST_SIMULATION    options for a netlist with the kit's cell models
+#   simulate              recipe, $(call simulate,FILE_LIST,TOP,LOG,OPTIONS): builds and runs a bench in one
+#                         step; it fails on $error, a failed assertion, a crash or the time limit, and
+#                         shows the end of the log then
+SIMULATOR := poppy
+SIMULATION_SECONDS ?= 1800
+NETLIST_SIMULATION := -nospecify
+
+define simulate
+@mkdir -p $(dir $(3))
+timeout $(SIMULATION_SECONDS) $(SIMULATOR) sim -f $(1) --top $(2) --threads $(THREADS) --timescale 1ns/1ps \
+  $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
