@@ -10,6 +10,7 @@ module dfe_adapt
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        pin_rst_n,
   input  logic                        scan_en,
 
   input  logic                        lane_on,
@@ -299,17 +300,17 @@ module dfe_adapt
 
   // Every step of a round fits in its 128 overhead words
   read_before_next_window: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     read_start |-> !read_active && (stage_valid == '0) && !commit_active && !commit_write
   );
 
   commit_done_before_flip: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     flip |-> !commit_active && !commit_write
   );
 
   clear_apart_from_count: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     !(cc_clear && cc_count)
   );
 

@@ -10,6 +10,9 @@ module dfe_control
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  // The lane's reset pin, read only by assertions: registers start unknown,
+  // so the checks stay off until reset has reached the unit
+  input  logic                   pin_rst_n,
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
   input  logic                   scan_en,
@@ -86,6 +89,7 @@ module dfe_control
   dfe_ring_port u_port (
     .clk            (clk),
     .rst_n          (local_rst_n),
+    .pin_rst_n     (pin_rst_n),
     .ring_rst_n     (ring_rst_n),
     .cross_req      (cross_req),
     .cross_write    (cross_write),
@@ -122,6 +126,7 @@ module dfe_control
   dfe_registers u_registers (
     .clk                (clk),
     .rst_n              (local_rst_n),
+    .pin_rst_n         (pin_rst_n),
     .scan_en            (scan_en),
     .access_valid       (access_valid),
     .access_write       (access_write),
@@ -167,6 +172,7 @@ module dfe_control
   dfe_adapt u_adapt (
     .clk          (clk),
     .rst_n        (local_rst_n),
+    .pin_rst_n   (pin_rst_n),
     .scan_en      (scan_en),
     .lane_on      (lane_on),
     .start        (adapt_start),

@@ -3,7 +3,10 @@ module dfe_lane
   import dfe_pkg::*;
 (
   input  logic                   clk,
+  // The control unit's assertions also read the pin, which is not logic.
+  // verilator lint_off SYNCASYNCNET
   input  logic                   rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic [8*SYMBOLS-1:0]   eq_i,
   output logic [2*SYMBOLS-1:0]   dec_o,
   output logic [SYMBOLS-1:0]     err_o,
@@ -98,6 +101,7 @@ module dfe_lane
   dfe_control u_control (
     .clk              (clk),
     .rst_n            (leaf_rst_n[N_TILES]),
+    .pin_rst_n        (rst_n),
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_sync_rst_n),
     .scan_en          (scan_en),

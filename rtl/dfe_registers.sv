@@ -10,6 +10,7 @@ module dfe_registers
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         pin_rst_n,
   input  logic                         scan_en,
 
   input  logic                         access_valid,
@@ -416,13 +417,13 @@ module dfe_registers
 
   // Adaptation and the ring never write a set in the same cycle
   one_writer: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     !(ring_coef_write && commit_write)
   );
 
   // A commit writes the inactive set while nothing else can flip it
   commit_while_steady: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     commit_write |-> !flip && !switch_armed && (drain_count == 4'd0)
   );
 

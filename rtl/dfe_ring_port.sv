@@ -8,6 +8,7 @@
 module dfe_ring_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        ring_rst_n,
   input  logic        cross_req,
   input  logic        cross_write,
@@ -133,7 +134,7 @@ module dfe_ring_port (
 
   // The register block answers only an access in flight
   done_only_when_executing: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1)
     access_done |-> (state == PORT_EXECUTE)
   );
 
