@@ -101,19 +101,22 @@ module dfe_tile
   end
 
   // R1 input flops
+  // The set selector is kept three times, for the level unit and for each
+  // prior's slice thresholds, because one register can't drive their 74
+  // selects in time.
   logic [3:0][7:0] symbol1;
   logic [15:1] overlap1;
-  logic set1;
+  logic [2:0] set1;
 
   always_ff @(posedge pipe_clk) begin
     if (!reset_n) begin
       symbol1 <= '0;
       overlap1 <= '0;
-      set1 <= 1'b0;
+      set1 <= '0;
     end else begin
       symbol1 <= x_i;
       overlap1 <= ov_i[15:1];
-      set1 <= sel_i;
+      set1 <= {3{sel_i}};
     end
   end
 
@@ -125,8 +128,8 @@ module dfe_tile
 
   dfe_tile_tentative u_tentative (
     .symbol_i          ({symbol1, overlap1, 1'b0}),
-    .level_unit_i      (coefficient[set1][0]),
-    .slice_threshold_i (slice_threshold[set1]),
+    .level_unit_i      (coefficient[set1[0]][0]),
+    .slice_threshold_i ({slice_threshold[set1[2]][1], slice_threshold[set1[1]][0]}),
     .decision_o        (tentative)
   );
 
@@ -143,19 +146,24 @@ module dfe_tile
       set2 <= 1'b0;
     end else begin
       symbol2 <= symbol1;
-      set2 <= set1;
+      set2 <= set1[0];
     end
   end
 
   assign td_o = tentative2;
 
   // R3 neighbor decisions and 3c of the word's set
-  logic [N_TAIL:0][1:0] neighbor3;
-  logic [1:0][1:0] own3;
+  // The tail sums need of each decision t only its sign and whether it is
+  // an outer level (c or 3c), so R3 keeps those two bits. history[i] is
+  // t(4t+1-i).
+  logic [N_TAIL+2:0][1:0] history;
+  logic [N_TAIL+2:0] sign3;
+  logic [N_TAIL+2:0] outer3;
   logic [3:0][7:0] symbol3;
-  logic set3;
   logic [N_TAIL-1:0][9:0] tap_triple;
   logic [N_TAIL-1:0][9:0] tap_triple3;
+
+  assign history = {td_i, tentative2[0], tentative2[1]};
 
   for (genvar tap = 0; tap < N_TAIL; tap++) begin : g_triple
     logic signed [9:0] single;
@@ -166,48 +174,48 @@ module dfe_tile
 
   always_ff @(posedge pipe_clk) begin
     if (!reset_n) begin
-      neighbor3 <= '0;
-      own3 <= '0;
+      sign3 <= '0;
+      outer3 <= '0;
       symbol3 <= '0;
-      set3 <= 1'b0;
       tap_triple3 <= '0;
     end else begin
-      neighbor3 <= td_i;
-      own3 <= tentative2[1:0];
+      for (int i = 0; i <= N_TAIL + 2; i++) begin
+        sign3[i] <= history[i][1];
+        outer3[i] <= history[i][1] == history[i][0];
+      end
       symbol3 <= symbol2;
-      set3 <= set2;
       tap_triple3 <= tap_triple;
     end
   end
 
-  // history3[i] is t(4t+1-i)
-  logic [N_TAIL+2:0][1:0] history3;
-  logic [N_TAIL+2:0] sign3;
+  // The set selector is kept four times, each copy selecting the taps of
+  // one residue modulo 4, so that no register drives all 152 selects.
+  logic [3:0] set3;
 
-  assign history3 = {neighbor3, own3[0], own3[1]};
-
-  for (genvar i = 0; i <= N_TAIL + 2; i++) begin : g_sign
-    assign sign3[i] = history3[i][1];
+  always_ff @(posedge pipe_clk) begin
+    if (!reset_n)
+      set3 <= '0;
+    else
+      set3 <= {4{set2}};
   end
 
   // R4 and R5 tail sums
   logic [3:0][10:0] cancelled5;
   logic [N_TAIL-1:0][7:0] tap3;
 
-  assign tap3 = coefficient[set3][N_COEF-1:2];
+  for (genvar tap = 0; tap < N_TAIL; tap++) begin : g_tap
+    assign tap3[tap] = coefficient[set3[tap%4]][tap+2];
+  end
 
   logic [N_TAIL+2:0] sign4;
 
   for (genvar p = 0; p < 4; p++) begin : g_tail
-    logic [N_TAIL-1:0][1:0] decision;
-
-    assign decision = history3[3-p+N_TAIL-1:3-p];
-
     dfe_tile_tail_sum u_tail_sum (
       .clk          (pipe_clk),
       .rst_n        (reset_n),
       .symbol_i     (symbol3[p]),
-      .decision_i   (decision),
+      .sign_i       (sign3[3-p+N_TAIL-1:3-p]),
+      .outer_i      (outer3[3-p+N_TAIL-1:3-p]),
       .tap_i        (tap3),
       .tap_triple_i (tap_triple3),
       .late_sign_i  (sign4[3-p+N_TAIL-1:3-p]),
@@ -226,7 +234,7 @@ module dfe_tile
       sign4 <= '0;
       sign5 <= '0;
     end else begin
-      set4 <= set3;
+      set4 <= set3[0];
       set5 <= set4;
       sign4 <= sign3;
       sign5 <= sign4;
@@ -391,8 +399,11 @@ module dfe_tile
   end
 
   // R10 final select
-  logic prior_sign10;
-  logic [N_TAIL+2:0] sign10;
+  logic [3:0][1:0] final_gray;
+  logic [3:0] final_error;
+
+  assign final_gray = gray9[hyp_i];
+  assign final_error = error9[hyp_i];
 
   always_ff @(posedge pipe_clk) begin
     if (!reset_n) begin
@@ -400,27 +411,25 @@ module dfe_tile
       err_o <= '0;
       mon_level_o <= '0;
       mon_bin_o <= '0;
-      prior_sign10 <= 1'b0;
-      sign10 <= '0;
     end else begin
-      dec_o <= gray9[hyp_i];
-      err_o <= error9[hyp_i];
+      dec_o <= final_gray;
+      err_o <= final_error;
       {mon_level_o, mon_bin_o} <= monitor9[hyp_i];
-      prior_sign10 <= hyp_i[1];
-      sign10 <= sign9;
     end
   end
 
   // Correlation counters
-  // Bit 1 of a Gray code is the sign bit of the natural code.
+  // They take the word on its way into R10 and keep their part of R10
+  // themselves. Bit 1 of a Gray code is the sign bit of the natural code.
   dfe_tile_correlation u_correlation (
     .clk              (clk),
+    .pipe_clk         (pipe_clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .error_sign_i     (err_o),
-    .decision_sign_i  ({dec_o[7], dec_o[5], dec_o[3], dec_o[1]}),
-    .prior_sign_i     (prior_sign10),
-    .tentative_sign_i (sign10),
+    .error_sign_i     (final_error),
+    .decision_sign_i  ({final_gray[3][1], final_gray[2][1], final_gray[1][1], final_gray[0][1]}),
+    .prior_sign_i     (hyp_i[1]),
+    .tentative_sign_i (sign9),
     .cc_clear_i       (cc_clear_i),
     .cc_count_i       (cc_count_i),
     .cc_index_i       (cc_index_i),

@@ -4,11 +4,14 @@
 // step is even and bit 0 of a counter is always 0. We keep bits 15:1 only and
 // add (number of positive products - 2) to them. A product is positive when
 // the error sign bit differs from the decision's sign bit, because error
-// sign 1 means e < 0 while sign bit 1 means a positive level.
+// sign 1 means e < 0 while sign bit 1 means a positive level. The signs come
+// in on their way into R10, and the number of positive products is
+// registered with R10, so that a count is only an add.
 module dfe_tile_correlation
   import dfe_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 pipe_clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -54,10 +57,19 @@ module dfe_tile_correlation
 
   for (genvar index = 0; index < N_COEF; index++) begin : g_counter
     logic [2:0] ones;
+    logic [2:0] ones10;
     logic [14:0] step;
 
     assign ones = 3'(positive[index][0]) + 3'(positive[index][1]) + 3'(positive[index][2]) + 3'(positive[index][3]);
-    assign step = 15'(signed'(ones - 3'd2));
+
+    always_ff @(posedge pipe_clk) begin
+      if (!rst_n)
+        ones10 <= '0;
+      else
+        ones10 <= ones;
+    end
+
+    assign step = 15'(signed'(ones10 - 3'd2));
 
     always_ff @(posedge counter_clk) begin
       if (!rst_n || cc_clear_i)

@@ -1,7 +1,7 @@
 // Tail cancellation of one symbol over R4 and R5.
 //
-// Each tail term is c or 3c, picked by the tentative decision and inverted
-// for the positive levels. The +1 that completes each negation goes into the
+// Each tail term is c or 3c, picked by whether the tentative decision is an
+// outer level, and inverted for the positive levels. The +1 that completes each negation goes into the
 // free bit 0 of a carry word: a tree of N_TAIL + 1 operands has N_TAIL - 1
 // compressors plus the adder's carry-in, one slot per term. R4 reduces the
 // operands to four words, and R5 does the rest, the adder and the saturation.
@@ -12,7 +12,8 @@ module dfe_tile_tail_sum
   input  logic                      rst_n,
 
   input  logic [7:0]                symbol_i,
-  input  logic [N_TAIL-1:0][1:0]    decision_i,
+  input  logic [N_TAIL-1:0]         sign_i,
+  input  logic [N_TAIL-1:0]         outer_i,
   input  logic [N_TAIL-1:0][7:0]    tap_i,
   input  logic [N_TAIL-1:0][9:0]    tap_triple_i,
   // verilator lint_off UNUSEDSIGNAL
@@ -134,11 +135,11 @@ module dfe_tile_tail_sum
   for (genvar tap = 0; tap < N_TAIL; tap++) begin : g_term
     logic [9:0] magnitude;
 
-    assign magnitude = (decision_i[tap][1] == decision_i[tap][0]) ? tap_triple_i[tap] : 10'(signed'(tap_i[tap]));
-    assign operand[tap] = WIDTH'(signed'(magnitude)) ^ {WIDTH{decision_i[tap][1]}};
+    assign magnitude = outer_i[tap] ? tap_triple_i[tap] : 10'(signed'(tap_i[tap]));
+    assign operand[tap] = WIDTH'(signed'(magnitude)) ^ {WIDTH{sign_i[tap]}};
 
     if (tap < LATE_FIRST && !open_slot(OPERANDS, EARLY_LEVELS, tap)) begin : g_early_slot
-      assign slot[tap] = decision_i[tap][1];
+      assign slot[tap] = sign_i[tap];
     end else begin : g_late_slot
       assign slot[tap] = late_sign_i[tap];
     end
