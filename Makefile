@@ -6,7 +6,7 @@ BUILD := $(PROJECT)/build
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-tile place-tile abstract-tile equiv-tile ci-tile
+.PHONY: FORCE synth-tile place-tile cts-tile groute-tile route-tile final-tile abstract-tile equiv-tile ci-tile
 
 # Tile sources and flow
 TILE_RTL := rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(sort $(wildcard rtl/dfe_tile*.sv))
@@ -19,6 +19,10 @@ TILE_NETLIST := $(TILE_SYNTH)/dfe_tile.v
 TILE_BUILD := $(BUILD)/dfe_tile
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dfe_tile/base
 TILE_PLACED := $(TILE_BUILD)/placed.def
+TILE_FINAL_DEF := $(TILE_BUILD)/final.def
+TILE_FINAL_GDS := $(TILE_BUILD)/final.gds
+TILE_FINAL_NETLIST := $(TILE_BUILD)/final.v
+TILE_FINAL_PICTURE := $(TILE_BUILD)/final.png
 TILE_PICTURE := $(TILE_BUILD)/placed.png
 TILE_LEF := $(TILE_BUILD)/abstract/dfe_tile.lef
 TILE_LIB_SS := $(TILE_BUILD)/abstract/dfe_tile_ss.lib
@@ -26,10 +30,15 @@ TILE_LIB_TT := $(TILE_BUILD)/abstract/dfe_tile_tt.lib
 TILE_LIB_FF := $(TILE_BUILD)/abstract/dfe_tile_ff.lib
 
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD)/orfs \
-            PROJECT=$(PROJECT) TILE_NETLIST=$(TILE_NETLIST) $(call orfs_given_netlist,$(TILE_RESULTS))
+            PROJECT=$(PROJECT) TILE_NETLIST=$(TILE_NETLIST) $(call orfs_given_netlist,$(TILE_RESULTS)) \
+            CTS_ARGS='$(call tree_options,$$(TILE_TREE_SKEW),$$(TILE_TREE_SLEW))'
 
 synth-tile: $(TILE_NETLIST)
 place-tile: $(TILE_PLACED) $(TILE_PICTURE)
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+groute-tile: $(TILE_RESULTS)/5_1_grt.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TILE_FINAL_NETLIST) $(TILE_FINAL_PICTURE)
 abstract-tile: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 ci-tile: $(TILE_PLACED)
 
@@ -43,6 +52,10 @@ TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl $(TILE_FLO
                          $(TILE_FLOW)/post_floorplan.tcl flow/common/scan.tcl tools/tools.mk
 TILE_PLACE_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/post_global_place.tcl $(TILE_FLOW)/post_detail_place.tcl \
                      flow/common/scan.tcl flow/common/checks.tcl
+TILE_CTS_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/parasitics.tcl $(TILE_FLOW)/post_cts.tcl \
+                   $(TILE_SDC) tools/tools.mk
+TILE_GROUTE_INPUTS := $(TILE_FLOW)/config.mk
+TILE_ROUTE_INPUTS := $(TILE_FLOW)/config.mk
 
 $(TILE_BUILD)/inputs/synth: FORCE
 	$(call stamp,$@,$(TILE_SYNTH_INPUTS))
@@ -52,6 +65,15 @@ $(TILE_BUILD)/inputs/floorplan: FORCE
 
 $(TILE_BUILD)/inputs/place: FORCE
 	$(call stamp,$@,$(TILE_PLACE_INPUTS))
+
+$(TILE_BUILD)/inputs/cts: FORCE
+	$(call stamp,$@,$(TILE_CTS_INPUTS))
+
+$(TILE_BUILD)/inputs/groute: FORCE
+	$(call stamp,$@,$(TILE_GROUTE_INPUTS))
+
+$(TILE_BUILD)/inputs/route: FORCE
+	$(call stamp,$@,$(TILE_ROUTE_INPUTS))
 
 # Tile synthesis
 $(TILE_NETLIST): $(TILE_BUILD)/inputs/synth
@@ -73,6 +95,31 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb $(TILE_BUILD)/input
 	rm -f $(TILE_RESULTS)/3_*
 	$(TILE_ORFS) -o $(TILE_RESULTS)/2_floorplan.odb -o $(TILE_RESULTS)/2_floorplan.sdc place
 
+# Tile clock tree
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_BUILD)/inputs/cts
+	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(TILE_ORFS) -o $(TILE_RESULTS)/3_place.odb -o $(TILE_RESULTS)/3_place.sdc cts
+
+# Tile routing
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/inputs/groute
+	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(TILE_ORFS) -o $(TILE_RESULTS)/4_cts.odb -o $(TILE_RESULTS)/4_cts.sdc grt
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb $(TILE_BUILD)/inputs/route
+	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* $(TILE_RESULTS)/6_*
+	$(TILE_ORFS) -o $(TILE_RESULTS)/4_cts.odb -o $(TILE_RESULTS)/4_cts.sdc -o $(TILE_RESULTS)/5_1_grt.odb route
+
+# Tile final layout: fill, GDS, and the DEF and netlist for sign-off and the lane
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	rm -f $(TILE_RESULTS)/6_*
+	$(TILE_ORFS) -o $(TILE_RESULTS)/4_cts.odb -o $(TILE_RESULTS)/4_cts.sdc -o $(TILE_RESULTS)/5_1_grt.odb \
+	    -o $(TILE_RESULTS)/5_route.odb -o $(TILE_RESULTS)/5_route.sdc finish
+
+$(TILE_FINAL_DEF) $(TILE_FINAL_GDS) $(TILE_FINAL_NETLIST) &: $(TILE_RESULTS)/6_final.gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL_DEF)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL_GDS)
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL_NETLIST)
+
 $(TILE_PLACED): $(TILE_RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(ROUTER_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(TILE_BUILD)/placed_def.log 2>&1
 	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_BUILD)/scan_chains.txt
@@ -80,20 +127,35 @@ $(TILE_PLACED): $(TILE_RESULTS)/3_place.odb
 $(TILE_PICTURE): $(TILE_PLACED)
 	LEFS='$(LEFS)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) flow/common/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
 
-# Tile abstract, one corner a session
-TILE_ABSTRACT = ODB_FILE=$< SDC_FILE=$(PROJECT)/$(TILE_SDC) ABSTRACT_DIR=$(TILE_BUILD)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
-                $(ROUTER_RUN) $(TILE_FLOW)/abstract.tcl
+$(TILE_FINAL_PICTURE): $(TILE_FINAL_DEF)
+	LEFS='$(LEFS)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) flow/common/picture.tcl > $(TILE_BUILD)/final_picture.log 2>&1
 
-$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_RESULTS)/3_place.odb
+# Tile abstract, one corner a session
+# The views come from the final layout. CI takes them from the placement,
+# which it reaches in a minute (TILE_VIEW_STAGE=place).
+TILE_VIEW_STAGE ?= final
+ifeq ($(TILE_VIEW_STAGE),place)
+TILE_VIEW_FROM := $(TILE_RESULTS)/3_place.odb
+TILE_VIEW_DB := $(TILE_RESULTS)/3_place.odb
+else
+TILE_VIEW_FROM := $(TILE_FINAL_DEF)
+TILE_VIEW_DB := $(TILE_RESULTS)/6_final.odb
+endif
+
+TILE_ABSTRACT = ODB_FILE=$(TILE_VIEW_DB) VIEW_STAGE=$(TILE_VIEW_STAGE) SDC_FILE=$(PROJECT)/$(TILE_SDC) \
+                ABSTRACT_DIR=$(TILE_BUILD)/abstract PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) $(TILE_FLOW)/abstract.tcl
+
+$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
 	CORNER_NAME=ss CORNER_LIBS='$(LIBS_SS)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ss.log 2>&1
 
-$(TILE_LIB_TT): $(TILE_RESULTS)/3_place.odb
+$(TILE_LIB_TT): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
 	CORNER_NAME=tt CORNER_LIBS='$(LIBS_TT)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_tt.log 2>&1
 
-$(TILE_LIB_FF): $(TILE_RESULTS)/3_place.odb
+$(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
 	CORNER_NAME=ff CORNER_LIBS='$(LIBS_FF)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ff.log 2>&1
 
 -include flow/dfe_lane/lane.mk
+include scripts/checks.mk
 
 # Floorplan and scan targets of the placed tile
 TILE_CHECK := $(TILE_BUILD)/check_layout.txt
@@ -114,9 +176,12 @@ $(TILE_CHECK): $(TILE_PLACED) scripts/check_layout.tcl $(TILE_FLOW)/config.mk
 # placed on the tile's abstract, early sign-off and the layout targets.
 SIGNOFF_CI := $(BUILD)/signoff/ci
 
-.PHONY: check-tile ci ci-function ci-layout ci-early
+.PHONY: check-tile ci ci-function ci-layout ci-early ci-checks
 
-ci: ci-function ci-layout ci-early
+# CI takes the tile's views from its placement.
+ci ci-layout ci-early ci-checks: export TILE_VIEW_STAGE := place
+
+ci: ci-function ci-layout ci-early ci-checks
 
 ci-function:
 	signoff run signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/tile_function
@@ -129,3 +194,7 @@ ci-layout:
 ci-early: ci-layout
 	signoff run signoff/dfe_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile_early
 	signoff run signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
+
+# The project's own checks that need no routing, on the placed levels
+ci-checks: ci-layout
+	$(MAKE) slvt-share layout-targets scan-shift four-state CHECK_STAGE=placed

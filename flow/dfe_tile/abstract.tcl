@@ -1,15 +1,28 @@
-# Abstract of the placed tile at one corner
+# Abstract of the tile at one corner
+# Each corner's view is written in a session with that corner alone: with
+# several loaded, every view gets the slow clock-to-output.
 
 set corner $::env(CORNER_NAME)
 set folder $::env(ABSTRACT_DIR)
+set routed [expr {$::env(VIEW_STAGE) eq "final"}]
 file mkdir $folder
 
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 
+# Parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
 # Constraints without the port drivers
 # A timing model counts the clock port's driving cell into every arc, so the
-# views come from a copy of the constraints without set_driving_cell.
+# views come from a copy of the constraints without set_driving_cell. Once
+# the tree stands, the port budgets count from its mean arrival and the
+# model carries the tree's insertion delay.
 set sdc [file join $folder dfe_tile_$corner.sdc]
 set in [open $::env(SDC_FILE)]
 set out [open $sdc w]
@@ -18,10 +31,9 @@ foreach line [split [read $in] \n] {
 }
 close $in
 close $out
+set ::clock_tree_built $routed
 read_sdc $sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} { set_propagated_clock [all_clocks] }
 
 write_timing_model -library_name dfe_tile_$corner -cell_name dfe_tile [file join $folder dfe_tile_$corner.lib]
 if {$corner eq "ss"} {

@@ -37,7 +37,27 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Wire estimates, with clock wires at M5's values
+export LAYER_PARASITICS_FILE = $(TILE_FLOW)/parasitics.tcl
+
 # Placement
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/post_detail_place.tcl
+
+# Clock tree
+# At most 30 ps of skew, of the lane's 100 ps across the hierarchy, and a
+# clock slew of 70 ps at SS, which keeps the typical one under 60 (ps, made
+# into the tree builder's options in the Makefile). Repair waits for
+# post_cts.tcl, which first reads the constraints again, because the port
+# budgets count from the built tree.
+export TILE_TREE_SKEW = 30
+export TILE_TREE_SLEW = 70
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+export TILE_SDC = $(SDC_FILE)
+
+# Timing repair, after the tree and on global routes
+# Flat timing across the lane reads hold inside a block a few ps worse than
+# the block alone, so hold keeps 10 ps in hand, at both corners.
+export HOLD_SLACK_MARGIN = 10

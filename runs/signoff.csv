@@ -1,0 +1,17 @@
+name,figure,value
+dfe_tile,bench_cycles,12129
+dfe_tile,bench_latency_cycles,10
+dfe_tile,bench_raw_latency_cycles,2
+dfe_tile,bench_symbols_per_cycle,48
+dfe_tile,cell_area_um2,2049.98
+dfe_tile,core_area_um2,3291.58
+dfe_tile,die_area_um2,3421.05
+dfe_tile,excepted_endpoints,0
+dfe_tile,exceptions,1
+dfe_tile,hold_slack_ns,0.009659
+dfe_tile,period_ns,0.9033
+dfe_tile,power_mw,7.18465
+dfe_tile,setup_slack_ns,0.030873
+dfe_tile,synth_cells,11895
+dfe_tile,timed_endpoints,10420
+dfe_tile,wire_length_um,65164.1
