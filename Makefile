@@ -198,3 +198,18 @@ ci-early: ci-layout
 # The project's own checks that need no routing, on the placed levels
 ci-checks: ci-layout
 	$(MAKE) slvt-share layout-targets scan-shift four-state CHECK_STAGE=placed
+
+# Sign-off of every level from the sources
+# The tile is built and signed off first, because the lane reads its views
+# and its report. Every step runs even when an earlier one fails, so that one
+# run shows every miss, and the target fails at the end if any step did.
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	$(MAKE) final-tile abstract-tile || exit 1; \
+	signoff run signoff/dfe_tile.toml || status=1; \
+	$(MAKE) final-lane || exit 1; \
+	signoff run signoff/dfe_lane.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
