@@ -3,9 +3,10 @@ Runs
 
 One row per run that reached a stage, newest last. Slack is at SS with 5%
 OCV and 27 ps setup uncertainty; placed figures use estimated parasitics and
-ideal clocks. Hold is at FF. Overflow is the global router's estimate at
-placement (none of these runs was routed, so the DRC column is empty). The
-commit is the one whose files made the run.
+ideal clocks; from the clock tree on, clocks are propagated, and the R5 row
+is the sign-off command's own extraction. Hold is at FF. Overflow is the
+global router's (at placement its estimate), DRC the router's and the
+deck's count. The commit is the one whose files made the run.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +100,50 @@ commit is the one whose files made the run.
      - 31,994 (with taps)
      - region 54.2% full
      - ce4b92b
+   * - R1
+     - tile, RTL timing changes
+     - detailed placement
+     - -19.7
+     - -52.7
+     -
+     -
+     -
+     - 13,707 (with taps)
+     - 2,023
+     - 362dd9f
+   * - R2
+     - tile
+     - clock tree and repair
+     - +17.7
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - 62.7% of core
+     - 3d31aa8
+   * - R3
+     - tile
+     - global route and repair
+     - +14.9
+     - 0
+     - +10.2
+     - 0
+     -
+     -
+     - 63.2% of core
+     - 3d31aa8
+   * - R5
+     - tile
+     - GDS, whole sign-off (PASS)
+     - +30.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 13,210
+     - 2,050
+     - 3d31aa8
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
@@ -110,5 +155,7 @@ Records
 - :doc:`tile_size` chose N_TAIL from the first synthesis.
 - :doc:`lane_outline` reshaped the tile to bring the lane to about 4:1.
 - :doc:`first_mutants` is the first mutant draw of the lane's bench.
+- :doc:`tile_signoff` took the tile to GDS and its first sign-off.
 
-Pictures: ``tile_placed.png`` (P3) and ``lane_placed.png`` (L2).
+Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R5) and
+``lane_placed.png`` (L2).
