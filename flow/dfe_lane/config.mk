@@ -40,14 +40,20 @@ export MACRO_ROWS_HALO_Y = 1
 
 # Power grid
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/post_pdn.tcl
 
 # Routing layers: the top's signals stay on M2 to M7, M8 and M9 carry power.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LANE_FLOW)/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
+# Global placement keeps no buffers of its own: they join no fence, and
+# 12,800 of them were left in the channels and strips, with their wires
+# crowding the mid-array region. repair.tcl buffers the legal placement.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_place.tcl
 export PRE_RESIZE_TCL = $(LANE_FLOW)/settings.tcl
@@ -55,9 +61,29 @@ export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/settings.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/repair.tcl
 
 # Clock tree
-# 40 ps of skew in the top's tree leaves the rest of the lane's 100 ps to
-# the tiles' own trees.
+# The top's tree may spread its sinks by 40 ps, which leaves the rest of the
+# lane's 100 ps to the tiles' own trees. Tiles are balanced by the insertion
+# delay that their timing views give.
 export CTS_ARGS = -max_skew 40
 export PRE_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Repairs of slew and load keep 10% in hand, for the extracted wires: 34
+# scan-enable pins came 4% over the slew limit at sign-off.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# Global route
+# The overflow was still falling when the stock 30 rounds ended, in the
+# gcells over the tiles' edges that their via stacks cut.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# Final views
+# The merged GDS takes the tiles' layout. The kit has no layout of the SRAM,
+# which stays an empty cell (the platform's GDS_ALLOW_EMPTY). Static drop is
+# left to the sign-off run, which feeds the grid at the bumps.
+export ADDITIONAL_GDS = $(TILE_GDS)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

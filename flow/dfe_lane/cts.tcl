@@ -15,3 +15,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "clock pins taken off the tree: [llength $::lane_ram_clocks]"
+
+# Clock wire estimate
+# The platform prices clock wires at 51 ohm/um, well above the upper layers
+# that the top's clock takes; M5 is the nearest of them.
+set_wire_rc -clock -layer M5

@@ -34,6 +34,13 @@ namespace eval lane {
         }} $y] $rows
     }
 
+    proc lcm {a b} {
+        set x $a
+        set y $b
+        while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+        expr {$a / $x * $b}
+    }
+
     proc master {name} {
         variable db
         set found [$db findMaster $name]
@@ -65,11 +72,20 @@ set lane::tile_height [lane::round_up [$lane::tile_master getHeight] $lane::row_
 set lane::ram_width [$lane::ram_master getWidth]
 set lane::ram_height [$lane::ram_master getHeight]
 
+# Macro grid
+# Macros stand on the site grid and where their pins, drawn on their own
+# tracks, fall on the top's: a multiple of the M5 pitch across and of the M4
+# pitch up. Off that grid the router finds no way into the pins on M4.
+set lane::macro_step_x [lane::lcm $lane::site_width [[[$lane::db getTech] findLayer M5] getPitch]]
+set lane::macro_step_y [lane::lcm $lane::row_height [[[$lane::db getTech] findLayer M4] getPitch]]
+
 # Strips, channels and the mid-array region
-set lane::strip_x [lane::round_up [lane::microns $::env(LANE_PORT_STRIP)] $lane::site_width]
-set lane::strip_y [lane::round_up [lane::microns $::env(LANE_PORT_STRIP)] $lane::row_height]
-set lane::channel [lane::round_down [lane::microns $::env(LANE_CHANNEL)] $lane::site_width]
-set lane::region [lane::round_up [lane::microns $::env(LANE_REGION)] $lane::site_width]
+set lane::strip_x [lane::round_up [lane::microns $::env(LANE_PORT_STRIP)] $lane::macro_step_x]
+set lane::strip_y [lane::round_up [lane::microns $::env(LANE_PORT_STRIP)] $lane::macro_step_y]
+set lane::channel [expr {[lane::round_down [expr {$lane::tile_width + [lane::microns $::env(LANE_CHANNEL)]}] \
+    $lane::macro_step_x] - $lane::tile_width}]
+set lane::region [expr {[lane::round_up [expr {$lane::tile_width + [lane::microns $::env(LANE_REGION)]}] \
+    $lane::macro_step_x] - $lane::tile_width}]
 
 # Tiles 0 to 5 west of the region, 6 to 11 east of it
 set lane::tiles 12
@@ -94,6 +110,6 @@ set lane::region_east [lindex $lane::tile_x 6]
 # SRAM at the north end of the region, a gap from tile 6, with its pins
 # (all on one edge, the west one as the abstract stands) facing the region.
 set lane::ram_gap [lane::round_up [lane::microns $::env(LANE_RAM_GAP)] $lane::site_width]
-set lane::ram_x [lane::round_down [expr {$lane::region_east - $lane::ram_gap - $lane::ram_width}] $lane::site_width]
-set lane::ram_y [lane::round_down [expr {$lane::die_height - $lane::strip_y - $lane::ram_height}] $lane::row_height]
+set lane::ram_x [lane::round_down [expr {$lane::region_east - $lane::ram_gap - $lane::ram_width}] $lane::macro_step_x]
+set lane::ram_y [lane::round_down [expr {$lane::die_height - $lane::strip_y - $lane::ram_height}] $lane::macro_step_y]
 set lane::ram_orientation R0

@@ -1,12 +1,14 @@
-# Lane top: synthesis with the tiles as macros, floorplan, placement and checks
+# Lane top: synthesis with the tiles as macros, floorplan, placement, clock
+# tree, routing, final views and checks
 
-.PHONY: synth-lane floorplan-lane place-lane timing-lane check-lane ci-lane
+.PHONY: synth-lane floorplan-lane place-lane timing-lane check-lane ci-lane cts-lane grt-lane route-lane final-lane
 
 LANE_RTL := rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LANE_SDC := constraints/dfe_lane.func.sdc
 LANE_FLOW := flow/dfe_lane
 LANE_RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 LANE_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+TILE_GDS := $(BUILD)/dfe_tile/final.gds
 
 # Lane results
 LANE_SYNTH := $(BUILD)/dfe_lane/synth
@@ -17,10 +19,13 @@ LANE_PLACED := $(LANE_BUILD)/placed.def
 LANE_PICTURE := $(LANE_BUILD)/placed.png
 LANE_TIMING := $(LANE_BUILD)/placed_timing.rpt
 LANE_CHECK := $(LANE_BUILD)/check_layout.txt
+LANE_FINAL_DEF := $(LANE_BUILD)/final.def
+LANE_FINAL_GDS := $(LANE_BUILD)/final.gds
+LANE_FINAL_PICTURE := $(LANE_BUILD)/final.png
 
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_BUILD)/orfs \
             PROJECT=$(PROJECT) LANE_NETLIST=$(LANE_NETLIST) \
-            TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
+            TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_GDS=$(TILE_GDS) \
             $(call orfs_given_netlist,$(LANE_RESULTS))
 
 synth-lane: $(LANE_NETLIST)
@@ -29,13 +34,20 @@ place-lane: $(LANE_PLACED) $(LANE_PICTURE) $(LANE_TIMING)
 timing-lane: $(LANE_TIMING)
 check-lane: $(LANE_CHECK)
 ci-lane: $(LANE_CHECK)
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+final-lane: $(LANE_FINAL_DEF) $(LANE_FINAL_GDS) $(LANE_FINAL_PICTURE)
 
 # Inputs of each lane stage, by content
 LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk
 LANE_FLOORPLAN_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl floorplan.tcl footprint.tcl \
-                         pdn.tcl post_floorplan.tcl) flow/common/scan.tcl tools/tools.mk
+                         fastroute.tcl pdn.tcl post_pdn.tcl post_floorplan.tcl) flow/common/scan.tcl tools/tools.mk
 LANE_PLACE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl place.tcl post_place.tcl \
                      repair.tcl settings.tcl) flow/common/scan.tcl
+LANE_CTS_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk cts.tcl post_cts.tcl) $(LANE_SDC)
+LANE_ROUTE_INPUTS := $(LANE_FLOW)/config.mk
+LANE_FINAL_INPUTS := $(LANE_FLOW)/config.mk
 
 $(LANE_BUILD)/inputs/synth: FORCE
 	$(call stamp,$@,$(LANE_SYNTH_INPUTS))
@@ -45,6 +57,15 @@ $(LANE_BUILD)/inputs/floorplan: FORCE
 
 $(LANE_BUILD)/inputs/place: FORCE
 	$(call stamp,$@,$(LANE_PLACE_INPUTS))
+
+$(LANE_BUILD)/inputs/cts: FORCE
+	$(call stamp,$@,$(LANE_CTS_INPUTS))
+
+$(LANE_BUILD)/inputs/route: FORCE
+	$(call stamp,$@,$(LANE_ROUTE_INPUTS))
+
+$(LANE_BUILD)/inputs/final: FORCE
+	$(call stamp,$@,$(LANE_FINAL_INPUTS))
 
 # Lane synthesis
 # The tiles stay instances, timed by the tile's slow view. The reset
@@ -77,6 +98,38 @@ $(LANE_PLACED): $(LANE_RESULTS)/3_place.odb
 
 $(LANE_PICTURE): $(LANE_PLACED) $(LANE_FLOW)/picture.tcl
 	LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
+# Clock tree, hold repair and routing
+# Each stage starts from the database of the one before, which make leaves
+# as it is. The tree is built at the slow corner alone: with both corners
+# loaded it balanced the tiles at the fast one, and their registers came 25
+# to 45 ps after the top's at the slow corner. Hold at the fast corner is
+# repaired on the global routes.
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_BUILD)/inputs/cts
+	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) CORNERS=slow do-cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_BUILD)/inputs/route
+	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) do-5_1_grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, its DEF and the merged GDS with the tiles' layout
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb $(LANE_BUILD)/inputs/final $(TILE_GDS)
+	rm -f $(LANE_RESULTS)/6_*
+	$(LANE_ORFS) do-finish do-gds
+
+$(LANE_FINAL_DEF): $(LANE_RESULTS)/6_final.odb
+	cp $(LANE_RESULTS)/6_final.def $@
+
+$(LANE_FINAL_GDS): $(LANE_RESULTS)/6_final.odb
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+$(LANE_FINAL_PICTURE): $(LANE_FINAL_DEF) $(LANE_FLOW)/picture.tcl
+	LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) $(LANE_FLOW)/picture.tcl > $(LANE_BUILD)/final_picture.log 2>&1
 
 # Placed timing at the slow corner, tiles by their slow view
 $(LANE_TIMING): $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_FLOW)/report.tcl

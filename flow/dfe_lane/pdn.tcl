@@ -1,4 +1,5 @@
 # Lane power grid
+source [file join [file dirname [info script]] geometry.tcl]
 
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -13,22 +14,34 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
+# M8 and M9 straps
+# The analysis of static drop draws each tile's whole current at its middle
+# height, on its six M5 pins of 0.12 um, and the M5 stubs and via stacks
+# there took most of the drop. So a VSS and a VDD strap straddle the tiles'
+# middle, 0.73 um off it. The deck allows at most 2 um of M8 or M9 width,
+# so M9 takes straps of 2 um a wide-metal spacing apart.
+set middle [ord::dbu_to_microns [expr {$lane::tile_y + $lane::tile_height / 2}]]
+set m8_offset [expr {fmod($middle - 0.73, 5.4)}]
+add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.5 -pitch 5.4 -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+
 # The via arrays above M5 are spread to the cut pitches that the V6 and V8
 # spacing rules want, which the default arrays break.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A via stack from M5 to M8 in the top's rows is three cuts tall, not the
+# width of the strap: each stack shuts out the M6 tracks that it crosses
+# over, and under full straps the top's wires overflowed.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
 # Each tile has its own straps on M5, and its pins there are joined to the
-# M8 straps by via stacks.
+# M8 straps by via stacks of twelve rows of cuts, which carry a tile's current.
 define_pdn_grid -name tile -macro -cells dfe_tile -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 12
 
 # Histogram SRAM
 # Its supply pins run east-west on M4. Straps of its own on M5 cross them
@@ -37,4 +50,4 @@ define_pdn_grid -name ram -macro -cells fakeram7_256x32 -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid ram -layers {M4 M5}
-add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3

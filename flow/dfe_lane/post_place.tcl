@@ -20,3 +20,15 @@ scan_stitch [list \
     [list clk {scan_in[12] scan_in[13] scan_in[14]} {scan_out[12] scan_out[13] scan_out[14]}] \
     [list ring_clk {scan_in[15]} {scan_out[15]}]] \
     $::env(RESULTS_DIR)/scan_chains.txt
+
+# Scan port buffers
+# Setup repair takes out a buffer between a port and a single flop, which
+# left two scan inputs with no buffer at the port. Every scan port keeps its
+# buffer through the later repairs.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set cell [$iterm getInst]
+        if {[string match BUF* [[$cell getMaster] getName]]} { set_dont_touch [get_cells [$cell getName]] }
+    }
+}
