@@ -199,6 +199,10 @@ ci-early: ci-layout
 ci-checks: ci-layout
 	$(MAKE) slvt-share layout-targets scan-shift four-state CHECK_STAGE=placed
 
+# Chain orders, written with each level's placed DEF and kept through routing
+$(TILE_BUILD)/scan_chains.txt: $(TILE_PLACED)
+$(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
+
 # Sign-off of every level from the sources
 # The tile is built and signed off first, because the lane reads its views
 # and its report. Every step runs even when an earlier one fails, so that one

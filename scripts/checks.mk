@@ -97,7 +97,7 @@ slvt-share: $(TILE_LAYOUT) $(LANE_LAYOUT) scripts/slvt_share.tcl
 # Outline, utilization, channels and pin sides
 # The layout check runs on each level as it does after placement; the
 # summary takes the targets from its reports, whatever else they say.
-layout-targets: $(TILE_LAYOUT) $(LANE_LAYOUT) scripts/check_layout.tcl scripts/tile_utilization.tcl scripts/layout_targets.py
+layout-targets: $(TILE_LAYOUT) $(LANE_LAYOUT) $(TILE_CHAINS) $(LANE_CHAINS) scripts/check_layout.tcl scripts/tile_utilization.tcl scripts/layout_targets.py
 	@mkdir -p $(CHECKS)
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE_LAYOUT) CHECK_CONFIG=$(TILE_FLOW)/config.mk CHECK_LEFS='$(TILE_LEFS)' \
 	CHECK_CHAINS=$(TILE_CHAINS) openroad -exit -no_init -no_splash scripts/check_layout.tcl \
