@@ -768,23 +768,42 @@ Outline
 ~~~~~~~
 
 The first sizing took the estimate of 22,000 cells at 58% utilization,
-which makes a tile of about 38 x 130 um. With 6 um strips, ten 10 um
-channels and a 32 um region that gives an outline of about 600 x 146 um
-(4.1:1) and puts the region about 51% full.
+which makes a tile of about 38 x 130 um, and with 6 um strips, ten 10 um
+channels and a 32 um region an outline of about 600 x 146 um (4.1:1).
 
-The first synthesis of the tile came to about half the estimate (11,251
-cells at N_TAIL = 15 and 12,679 in a trial at 19), which is why N_TAIL was
-set to 19, the accepted value nearest the estimate. The tile flow still
-holds the outline derived at N_TAIL = 15: 1,945 um2 of cells once the scan
-flops are in, 3,353 um2 of core at 58%, and at the 38 um width a tile of
-38.0 x 91.5 um, so a lane of 600.2 x 104.0 um (5.8:1). At N_TAIL = 19 the
-cells grow by about 13%, which at the same width makes the tile about 103 um
-tall and the lane about 600 x 115 um (5.2:1, estimate). Either is outside
-the "about 4:1" of the requirements, and the region would be about 68% full
-instead of 51% (estimate, scaled by the region's area). A tile of the same
-area about 32 um wide and 123 um tall would give about 528 x 135 um (3.9:1)
-and shorten the longest top nets by some 35 um. The outline stays open until
-it joins the limits at RTL freeze.
+The tile synthesized to about half the estimate, so the outline follows
+from the real area instead. At a 38 um width the tile came out 38.0 x
+89.9 um and the lane 600.2 x 102.3 um (5.9:1, run L1). The lane's width is
+twelve tiles plus the channels, the region and the strips, so only a
+narrower, taller tile keeps the same area at about 4:1 (``runs/lane_outline.rst``).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that states this section. Later RTL
+changes need a reason from a report, a review or a failing test. The
+outline that follows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Tile, synthesized
+     - 11,895 cells, 2,035 registers, 1,784.6 um2
+   * - Tile, after the scan swap
+     - about 1,909 um2 (the floorplan's basis)
+   * - Tile core at 58%
+     - 29.376 x 112.050 um, 3,291.6 um2 (415 rows)
+   * - Tile die
+     - 30.240 x 113.130 um, 3,421.1 um2
+   * - Lane die and core
+     - 506.736 x 126.090 um, 63,894 um2 (4.02:1); the core is the die
+   * - Mid-array region, channels, strips
+     - about 32 um, ten of 9.94 um, about 6 um
+
+After the clock tree and hold repair the tile's cells fill 63.2% of its
+core (run R5), above the 58% it was sized to.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -823,9 +842,8 @@ the mid-array region, for the five-tile reach of N_TAIL = 19 as built.
    * - Total
      - 729
 
-M6 has a pitch of 64 nm, so a 130 um tile offers 2,031 tracks and a 103 um
-tile about 1,610. The demand is 36% or 45% of them, before repeaters and the
-clock.
+M6 has a pitch of 64 nm, so the 113.13 um tile offers about 1,767 tracks,
+and the demand is about 41% of them before repeaters and the clock.
 
 Clocks, test and power
 ----------------------
@@ -871,23 +889,24 @@ Size
    * - Level
      - Estimate (cells)
      - Ceiling in the limits
-     - First synthesis
+     - Synthesized at RTL freeze
    * - Tile
      - 22,000
      - 44,000
-     - 11,251 at N_TAIL = 15, 12,679 at 19 (trial)
+     - 11,895 (N_TAIL = 19)
    * - Top
      - 14,000
      - 28,000
-     - not yet run
+     - 9,466
    * - Lane (12 tiles, the top and the SRAM)
      - 278,000
      -
-     -
+     - 152,206
 
 The ceilings are twice the estimates because synthesis settings alone move
 the count by half. The tail-tap count moves the tile's size most, and 11 to
-19 taps are accepted. Throughput does not depend on it.
+19 taps are accepted, so 19 was taken as the value nearest the estimate.
+Throughput does not depend on it. We added no logic to reach a size.
 
 Known risks
 -----------
