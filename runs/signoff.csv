@@ -1,4 +1,21 @@
 name,figure,value
+dfe_lane,bench_cycles,12129
+dfe_lane,bench_latency_cycles,10
+dfe_lane,bench_raw_latency_cycles,2
+dfe_lane,bench_symbols_per_cycle,48
+dfe_lane,cell_area_um2,2825.53
+dfe_lane,core_area_um2,63894.3
+dfe_lane,die_area_um2,63894.3
+dfe_lane,excepted_endpoints,3530
+dfe_lane,exceptions,30
+dfe_lane,hold_slack_ns,0.006015
+dfe_lane,max_delays_ns,14.9033
+dfe_lane,period_ns,0.9033
+dfe_lane,power_mw,108.546
+dfe_lane,setup_slack_ns,0.029043
+dfe_lane,synth_cells,9453
+dfe_lane,timed_endpoints,14756
+dfe_lane,wire_length_um,468792
 dfe_tile,bench_cycles,12129
 dfe_tile,bench_latency_cycles,10
 dfe_tile,bench_raw_latency_cycles,2

@@ -38,10 +38,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
 # Each tile has its own straps on M5, and its pins there are joined to the
-# M8 straps by via stacks of twelve rows of cuts, which carry a tile's current.
+# M8 straps by via stacks of eight rows of cuts, which carry a tile's
+# current. More rows make the stack's M6 taller than the 0.64 um that the
+# deck allows (M6.W.2).
 define_pdn_grid -name tile -macro -cells dfe_tile -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 12
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 # Histogram SRAM
 # Its supply pins run east-west on M4. Straps of its own on M5 cross them
