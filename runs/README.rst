@@ -144,6 +144,17 @@ deck's count. The commit is the one whose files made the run.
      - 13,210
      - 2,050
      - 3d31aa8
+   * - L3
+     - lane on R5's views, 506.7 x 126.1 um
+     - GDS, whole sign-off (OPEN: IR)
+     - +29.0 (top); -68.7 flat
+     - 0 (top); -1,387 flat
+     - +6.0
+     - 10 edges, 1 track each
+     - 0
+     - 21,784 (top)
+     - 2,826 (top)
+     - 7c2f883
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
@@ -156,6 +167,7 @@ Records
 - :doc:`lane_outline` reshaped the tile to bring the lane to about 4:1.
 - :doc:`first_mutants` is the first mutant draw of the lane's bench.
 - :doc:`tile_signoff` took the tile to GDS and its first sign-off.
+- :doc:`lane_signoff` took the lane to GDS and its whole sign-off.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R5) and
-``lane_placed.png`` (L2).
+``lane_placed.png`` (L2), ``lane_final.png`` (L3).
