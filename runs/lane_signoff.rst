@@ -43,13 +43,13 @@ ones that decided something:
 Whole run of the final layout (``build/signoff/lane_full``, with
 ``--record``)::
 
-   PASS  slack        39 of 39 items passed
-   PASS  clocks       10 of 10 items passed
-   PASS  drc          ...
-   FAIL  ir           0 of 2 items passed
-         fail drop/VDD: 2.0119 % (at most 1.5), 14.1 mV at gen_tiles[11].u_tile
-         fail drop/VSS: 1.654 % (at most 1.5), 11.6 mV at gen_tiles[6].u_tile
-   SIGNOFF OPEN dfe_lane (not signed off): 28 passed; open: ir
+   PASS  slack        39 of 39 items passed, 215 s
+   PASS  clocks       10 of 10 items passed, 582 s
+   PASS  drc          3 of 3 items passed, 2004 s
+   OPEN  ir           0 of 2 items passed, 658 s
+           fail drop/VDD: 2.0119 % (at most 1.5), 14.1 mV at gen_tiles[11].u_tile (485.922, 63.052)
+           fail drop/VSS: 1.654 % (at most 1.5), 11.6 mV at gen_tiles[6].u_tile (284.85, 63.038)
+   SIGNOFF OPEN dfe_lane (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
