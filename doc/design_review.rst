@@ -72,8 +72,10 @@ it (S), each with the case that fails and how the design answers it.
      - serious
      - ``td_i`` is registered at the tile input (R3), and the reduction is
        split over R4 and R5. Word to decisions is 10 of 11 cycles.
-     - Placed timing of the tile and flat timing of the lane at SS, with the
-       R4 and R5 paths in the run record (not yet recorded)
+     - Tile sign-off at SS: R4 +22.9 ps, R5 +27.0 ps, whole tile +30.9 ps
+       (``runs/tile_signoff.rst``). Flat lane timing at SS misses by
+       68.7 ps, on the tile maps into R8, not on R4 or R5
+       (``runs/lane_signoff.rst``)
    * - DR-7
      - The SRAM has no reset, so the first update reads X and a ring read
        returns X. A clear in one slot of four takes 1,024 cycles while
@@ -82,8 +84,9 @@ it (S), each with the case that fails and how the design answers it.
      - After reset and on a clear, a sweep writes zero to all 256 words in
        every slot with sampling held off. Ring accesses during it are
        answered busy.
-     - Bench run ``hist``, and a four-state simulation after reset (not
-       yet written)
+     - Bench run ``hist``, and the four-state run after reset
+       (``make four-state``, RTL and netlist: no unknown output once reset
+       has reached it)
    * - DR-8
      - The selector flips and the lane is turned off three cycles later.
        Words that carry the old set stay in R4 to R10 while a cycle counter
@@ -124,9 +127,9 @@ it (S), each with the case that fails and how the design answers it.
        synthesis settings alone move the count by half. The estimate is
        held by the project's own cell count, the outline by the die-area
        goal added at RTL freeze.
-     - Cell count per level in the runs table. The first tile synthesis
-       gave 11,251 cells at N_TAIL = 15 and 12,679 at 19, and the top and
-       the die-area goal are still to come.
+     - Cell count per level in the runs table: 11,895 (tile) and 9,466 (top)
+       at RTL freeze; the outline at freeze is in the specification. The
+       die-area goal joins the limits with the outline.
    * - S-1
      - The first adaptation commit wrote the integrators over the trained
        working set although they had never been loaded, so the lane fell
@@ -158,4 +161,7 @@ it (S), each with the case that fails and how the design answers it.
      - None in the design. The budgets count from the mean clock arrival at
        the port registers, so insertion delay costs only through the skew
        between port registers, which the clock plan bounds.
-     - Flat timing after clock-tree synthesis (not yet run)
+     - After the tree the slowest ``raw_o`` path has +25.9 ps at SS, its
+       register 4 ps after the mean arrival, so no early branch is needed
+       (``runs/lane_signoff.rst``). Skew across the hierarchy is 80.1 ps
+       at SS
