@@ -139,8 +139,11 @@ is in the register of stage Rn after edge E\ :sub:`c+n-1`.
        (``td_o``).
    * - R3
      - tile
-     - Flops for the other tiles' tentative decisions (``td_i``); own
-       decisions delayed to match; 3c of every tail tap of the word's set.
+     - Flops for the other tiles' tentative decisions (``td_i``) and the
+       own ones delayed to match, each kept as a sign bit and an outer-level
+       bit (level 3 or -3) that drive the R4 selects directly; 3c of every
+       tail tap of the word's set. The set selector is kept in copies, one
+       per tap residue modulo 4, so no register drives all the selects.
    * - R4
      - tile
      - Tail terms (a select of c and 3c, inverted for positive levels) and
