@@ -168,6 +168,7 @@ Records
 - :doc:`first_mutants` is the first mutant draw of the lane's bench.
 - :doc:`tile_signoff` took the tile to GDS and its first sign-off.
 - :doc:`lane_signoff` took the lane to GDS and its whole sign-off.
+- :doc:`make_signoff` is the first ``make signoff`` from a clean checkout.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R5) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L3).
