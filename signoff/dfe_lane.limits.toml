@@ -6,8 +6,9 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# Static drop: the lane's 3% per rail, shared as 1.5% tile and 1.5% top.
-ir_drop_pct = 1.5
+# Static drop: the lane's 3% per rail, shared as 1.0% tile and 2.0% top,
+# because the top's grid carries every tile's current from the bumps.
+ir_drop_pct = 2.0
 
 [routing]
 # The top routes on M6 and M7; M8 and M9 carry power.
@@ -105,3 +106,11 @@ max = 11
 figure = "bench_raw_latency_cycles"
 min = 2
 max = 2
+
+# Outline at RTL freeze: twelve tiles at 58% utilization, ten channels,
+# the mid-array region and the port strips, 506.74 x 126.09 um die
+# (63,894 um2, 4.02:1), within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 62600
+max = 65170

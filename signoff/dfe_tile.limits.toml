@@ -7,8 +7,9 @@ kit = "asap7"
 cells = 44000
 
 [limits]
-# Static drop: the lane's 3% per rail, shared as 1.5% tile and 1.5% top.
-ir_drop_pct = 1.5
+# Static drop: the lane's 3% per rail, shared as 1.0% tile and 2.0% top,
+# because the top's grid carries every tile's current from the bumps.
+ir_drop_pct = 1.0
 
 [routing]
 # Tiles use M1 to M5 only.
@@ -28,3 +29,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the tile's core sized to 58% utilization of the
+# scan netlist, 30.24 x 113.13 um die (3,421 um2), within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 3350
+max = 3490
