@@ -24,8 +24,8 @@
 #   stamp                   recipe, $(call stamp,FILE,INPUTS): FILE changes only when the content
 #                           of INPUTS does, so a stage that depends on it reruns only then
 #   tree_options            $(call tree_options,SKEW,SLEW): the tree builder's options for a bound
-#                           on skew and a clock slew at the registers to aim at (ps), to give the
-#                           flow as CTS_ARGS
+#                           on skew and a clock slew at the registers to aim at (ps, SLEW may be
+#                           empty), to give the flow as CTS_ARGS
 # The top-level Makefile adds the tile's abstract: TILE_LEF, TILE_LIB_SS, TILE_LIB_FF, TILE_LIB_TT.
 
 THREADS ?= 4
@@ -100,7 +100,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 orfs_given_netlist = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
 
 # The tree builder spends skew on setup paths unless -max_skew bounds it.
-tree_options = -max_skew $(1) -max_slew $(2)
+# An empty SLEW leaves the builder's own aim.
+tree_options = -max_skew $(1)$(if $(2), -max_slew $(2))
 
 define copy_if_changed
 @mkdir -p $(dir $(2))
