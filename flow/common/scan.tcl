@@ -59,7 +59,7 @@ proc scan_stitch {chains chain_file {band 2.16}} {
         if {[llength $ins] != [llength $outs]} { error "scan: $clock has [llength $ins] inputs and [llength $outs] outputs" }
         if {![dict exists $domains $clock]} { error "scan: no scan flop is clocked from $clock" }
 
-        set flops [scan_order [dict get $domains $clock] [lindex $ins 0] $band]
+        set flops [scan_order_by_branch [dict get $domains $clock] [lindex $ins 0] $band]
         dict unset domains $clock
         set count [llength $ins]
         set length [expr {([llength $flops] + $count - 1) / $count}]
@@ -149,8 +149,55 @@ proc scan_pin_center {port} {
     list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]
 }
 
+# Chain order by clock branch
+# Neighbours on different branches of the tree (behind different clock
+# gates, or one gated and one free) see the branches' skew, and such links
+# took most of the hold buffers. So each branch is stitched whole, by
+# location, before the chain moves on to the branch whose centre lies
+# nearest. A branch is the net at the flops' clock pins before the tree.
+proc scan_order_by_branch {flops port band} {
+    set branches {}
+    foreach inst $flops {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centers {}
+    dict for {name members} $branches {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [scan_center $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $members]
+        dict set centers $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+
+    set here [scan_pin_center $port]
+    set order {}
+    while {[dict size $branches]} {
+        set best ""
+        set nearest Inf
+        foreach name [lsort [dict keys $branches]] {
+            lassign [dict get $centers $name] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best $name
+            }
+        }
+        set piece [scan_order [dict get $branches $best] $here $band]
+        lappend order {*}$piece
+        set here [scan_center [lindex $piece end]]
+        dict unset branches $best
+    }
+    utl::report "scan: [llength $order] flops on [dict size $centers] clock branches"
+    return $order
+}
+
+# Serpentine over horizontal bands, from the band nearest the point start
 proc scan_order {flops start band} {
-    lassign [scan_pin_center $start] start_x start_y
+    lassign $start start_x start_y
     set low Inf
     set high -Inf
     set left Inf
