@@ -12,8 +12,13 @@ read_db $::env(ODB_FILE)
 
 # Parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Extraction alone leaves the timer without wires: the views then missed
+# 60 to 90 ps of the tree's insertion at SS. The SPEF is read back in.
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file join $folder dfe_tile_$corner.spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
