@@ -58,6 +58,8 @@ export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC = $(SDC_FILE)
 
 # Timing repair, after the tree and on global routes
-# Flat timing across the lane reads hold inside a block a few ps worse than
-# the block alone, so hold keeps 10 ps in hand, at both corners.
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps 6 ps in hand at both corners. The flow's estimate and the
+# sign-off extraction agreed within 1 ps on the worst hold path, but flat
+# timing across the lane reads hold inside a tile 4 to 6 ps worse than the
+# tile alone.
+export HOLD_SLACK_MARGIN = 6
