@@ -61,10 +61,8 @@ export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/settings.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/repair.tcl
 
 # Clock tree
-# The top's tree may spread its sinks by 40 ps, which leaves the rest of the
-# lane's 100 ps to the tiles' own trees. Tiles are balanced by the insertion
-# delay that their timing views give.
-export CTS_ARGS = -max_skew 40
+# Tiles are balanced by the insertion delay that their timing views give.
+# The bound on skew comes with the flow's command line (lane.mk).
 export PRE_CTS_TCL = $(LANE_FLOW)/cts.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -6,6 +6,10 @@
 LANE_RTL := rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LANE_SDC := constraints/dfe_lane.func.sdc
 LANE_FLOW := flow/dfe_lane
+
+# The top's tree may spread its sinks by 40 ps, which leaves the rest of the
+# lane's 100 ps to the tiles' own trees (ps).
+LANE_TREE_SKEW := 40
 LANE_RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 LANE_RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 TILE_GDS := $(BUILD)/dfe_tile/final.gds
@@ -26,7 +30,7 @@ LANE_FINAL_PICTURE := $(LANE_BUILD)/final.png
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(LANE_FLOW)/config.mk WORK_HOME=$(LANE_BUILD)/orfs \
             PROJECT=$(PROJECT) LANE_NETLIST=$(LANE_NETLIST) \
             TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_GDS=$(TILE_GDS) \
-            $(call orfs_given_netlist,$(LANE_RESULTS))
+            $(call orfs_given_netlist,$(LANE_RESULTS)) CTS_ARGS='$(call tree_options,$(LANE_TREE_SKEW),)'
 
 synth-lane: $(LANE_NETLIST)
 floorplan-lane: $(LANE_RESULTS)/2_floorplan.odb
@@ -45,7 +49,7 @@ LANE_FLOORPLAN_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl floorp
                          fastroute.tcl pdn.tcl post_pdn.tcl post_floorplan.tcl) flow/common/scan.tcl tools/tools.mk
 LANE_PLACE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl place.tcl post_place.tcl \
                      repair.tcl settings.tcl) flow/common/scan.tcl
-LANE_CTS_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk cts.tcl post_cts.tcl) $(LANE_SDC)
+LANE_CTS_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk lane.mk cts.tcl post_cts.tcl) $(LANE_SDC) tools/tools.mk
 LANE_ROUTE_INPUTS := $(LANE_FLOW)/config.mk
 LANE_FINAL_INPUTS := $(LANE_FLOW)/config.mk
 
