@@ -2,7 +2,7 @@
 # the hierarchy, SLVT share, floorplan targets, scan shift and a four-state
 # simulation after reset
 
-.PHONY: checks flat-timing clock-skew slvt-share layout-targets scan-shift scan-shift-tile scan-shift-lane \
+.PHONY: checks flat-timing view-correlation clock-skew slvt-share layout-targets scan-shift scan-shift-tile scan-shift-lane \
         four-state four-state-rtl four-state-netlist
 
 # Layouts
@@ -62,14 +62,16 @@ flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_LOGS): $(CHECKS)/flat_%.log: $(CHECKS)/dfe_tile.v $(CHECKS)/dfe_lane.v $(TILE_SPEF) $(LANE_SPEF) \
-                                    constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc scripts/flat_timing.tcl
+                                    constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc scripts/flat_timing.tcl \
+                                    scripts/boundary_slack.tcl
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
 	FLAT_LIBS='$(if $(filter ss,$(call flat_corner,$*)),$(LIBS_SS),$(LIBS_FF)) $(LANE_RAM_LIB)' \
 	FLAT_TILE_NETLIST=$(CHECKS)/dfe_tile.v FLAT_LANE_NETLIST=$(CHECKS)/dfe_lane.v \
 	FLAT_TILE_SPEF=$(TILE_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) \
 	FLAT_SDC=$(PROJECT)/constraints/dfe_lane.$(call flat_mode,$*).sdc \
 	FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_PARASITICS=$(CHECK_PARASITICS) FLAT_REPORT=$(CHECKS)/flat_$*.rpt \
-	$(if $(filter func,$(call flat_mode,$*)),FLAT_ARRIVALS=$(CHECKS)/arrivals_$(call flat_corner,$*).txt) \
+	$(if $(filter func,$(call flat_mode,$*)),FLAT_ARRIVALS=$(CHECKS)/arrivals_$(call flat_corner,$*).txt \
+	    FLAT_BOUNDARY=$(CHECKS)/boundary_flat_$(call flat_corner,$*).txt) \
 	$(ROUTER_RUN) scripts/flat_timing.tcl > $@ 2>&1 || echo "exit status $$?" >> $@
 
 flat-timing: $(FLAT_LOGS)
@@ -77,6 +79,24 @@ flat-timing: $(FLAT_LOGS)
 	    grep -h '^flat ' $$log || tail -5 $$log; \
 	    if grep -q '^exit status' $$log; then status=1; fi; \
 	done; exit $$status
+
+# The lane on the tile's views against flat timing
+# The same boundary classes are timed with each tile as its Liberty view,
+# as sign-off times the lane, and through its netlist. The two must agree
+# within VIEW_TOLERANCE ps.
+VIEW_TOLERANCE ?= 5
+VIEW_LOGS := $(CHECKS)/view_func_ss.log $(CHECKS)/view_func_ff.log
+
+$(VIEW_LOGS): $(CHECKS)/view_func_%.log: $(CHECKS)/dfe_lane.v $(LANE_SPEF) $(TILE_LIB_SS) $(TILE_LIB_FF) \
+                                         constraints/dfe_lane.func.sdc scripts/view_timing.tcl scripts/boundary_slack.tcl
+	VIEW_MODE=func VIEW_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(TILE_LIB_SS),$(LIBS_FF) $(TILE_LIB_FF)) $(LANE_RAM_LIB)' \
+	VIEW_LANE_NETLIST=$(CHECKS)/dfe_lane.v VIEW_LANE_SPEF=$(LANE_SPEF) VIEW_SDC=$(PROJECT)/constraints/dfe_lane.func.sdc \
+	VIEW_BOUNDARY=$(CHECKS)/boundary_view_$*.txt \
+	$(ROUTER_RUN) scripts/view_timing.tcl > $@ 2>&1 || echo "exit status $$?" >> $@
+
+view-correlation: $(VIEW_LOGS) $(CHECKS)/flat_func_ss.log $(CHECKS)/flat_func_ff.log scripts/view_correlation.py
+	@for log in $(VIEW_LOGS); do if grep -q '^exit status' $$log; then tail -5 $$log; exit 1; fi; done
+	python3 scripts/view_correlation.py $(VIEW_TOLERANCE) $(CHECKS)
 
 # Skew of clk across the hierarchy, from the functional sessions
 clock-skew: $(CHECKS)/flat_func_ss.log $(CHECKS)/flat_func_ff.log scripts/clock_skew.py

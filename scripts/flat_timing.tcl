@@ -95,6 +95,12 @@ with_output_to_variable text { report_checks -path_delay min -group_path_count 5
 puts $report "Worst hold paths\n$text"
 close $report
 
+# Worst slack by class of tile boundary pins, to compare with the views
+if {[info exists ::env(FLAT_BOUNDARY)]} {
+    source [file join [file dirname [info script]] boundary_slack.tcl]
+    boundary_slack $::env(FLAT_BOUNDARY)
+}
+
 # Clock arrival at every register of clk, for the skew across the hierarchy.
 # The skew needs the tree's delays even where the slacks were taken with
 # ideal clocks. Macros and clock gates are no sinks.
