@@ -1,4 +1,5 @@
-# Floorplan and scan targets of a placed level, held against its DEF and flow settings
+# Floorplan, pin and scan targets of a placed level, held against its DEF, its flow
+# settings and, for the lane, its pin table
 
 set level $::env(CHECK_LEVEL)
 if {$level ni {lane tile}} { error "CHECK_LEVEL must be lane or tile" }
@@ -297,6 +298,85 @@ foreach bterm [$block getBTerms] {
     }
 }
 check pin_sides [expr {![llength $wrong]}] "[llength $wrong] of $placed_pins pins off their side"
+
+# Pin order
+# Every signal pin of the lane stands where the pin table puts it: on its
+# edge and layer, with its centre along the edge within one manufacturing
+# grid of the table's.
+if {$level eq "lane"} {
+    if {![info exists ::env(CHECK_PINS)] || $::env(CHECK_PINS) eq ""} {
+        check pin_order 0 "no pin table given"
+    } else {
+        set in [open $::env(CHECK_PINS)]
+        set lines [split [read $in] \n]
+        close $in
+        set columns {}
+        set table [dict create]
+        set twice {}
+        set number 0
+        foreach line $lines {
+            incr number
+            set line [string trimright $line \r]
+            if {[string trim $line] eq "" || [string match #* $line]} continue
+            set fields [split $line ,]
+            if {$columns eq ""} {
+                set columns $fields
+                foreach column {edge pin layer position_um} {
+                    if {$column ni $columns} { error "$::env(CHECK_PINS) has no column $column" }
+                }
+                continue
+            }
+            if {[llength $fields] != [llength $columns]} { error "$::env(CHECK_PINS):$number: [llength $fields] fields" }
+            set row [dict create]
+            foreach column $columns field $fields { dict set row $column $field }
+            set name [dict get $row pin]
+            if {[dict exists $table $name]} { lappend twice $name }
+            dict set table $name [list [dict get $row edge] [dict get $row layer] \
+                [ord::microns_to_dbu [dict get $row position_um]]]
+        }
+
+        set grid [$tech getManufacturingGrid]
+        set in_place 0
+        set off {}
+        set absent {}
+        dict for {name place} $table {
+            lassign $place edge layer position
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                lappend absent $name
+                continue
+            }
+            set boxes {}
+            foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+            if {[llength $boxes] != 1} {
+                lappend off "$name has [llength $boxes] shapes"
+                continue
+            }
+            set box [lindex $boxes 0]
+            set found_edge [edge_of $bterm]
+            set found_layer [[$box getTechLayer] getName]
+            set along [expr {$found_edge in {west east} ? [center_y $box] : [center_x $box]}]
+            if {$found_edge ne $edge || $found_layer ne $layer || abs($along - $position) > $grid} {
+                lappend off [format "%s on the %s edge, %s at %.3f um; the table has %s, %s at %.3f um" \
+                    $name $found_edge $found_layer [um $along] $edge $layer [um $position]]
+            } else {
+                incr in_place
+            }
+        }
+        set unlisted {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            if {![dict exists $table [$bterm getName]]} { lappend unlisted [$bterm getName] }
+        }
+
+        set faults [concat $off [lmap name $absent { string cat "$name is not in the layout" }] \
+            [lmap name $unlisted { string cat "$name is not in the table" }] \
+            [lmap name $twice { string cat "$name is listed twice" }]]
+        foreach fault [lrange $faults 0 4] { puts "  $fault" }
+        check pin_order [expr {![llength $faults]}] [format "%d of %d pins as in %s, %d off, %d not in the layout, %d not in the table" \
+            $in_place [dict size $table] [file tail $::env(CHECK_PINS)] [llength $off] [llength $absent] [llength $unlisted]]
+    }
+}
 
 # Scan chains
 # Each chain runs from its scan input through flops of one clock, each SI on

@@ -114,24 +114,26 @@ slvt-share: $(TILE_LAYOUT) $(LANE_LAYOUT) scripts/slvt_share.tcl
 	    grep -h '^slvt ' $$log || tail -5 $$log; \
 	done; exit $$status
 
-# Outline, utilization, channels and pin sides
+# Outline, utilization, channels, pin sides and the lane's pin order
 # The layout check runs on each level as it does after placement; the
 # summary takes the targets from its reports, whatever else they say.
 layout-targets: $(TILE_LAYOUT) $(LANE_LAYOUT) $(TILE_RESULTS)/2_floorplan.odb $(TILE_CHAINS) $(LANE_CHAINS) \
-                scripts/check_layout.tcl scripts/tile_utilization.tcl scripts/layout_targets.py
+                $(LANE_PIN_TABLE) $(LANE_PIN_DOCUMENT) scripts/check_layout.tcl scripts/tile_utilization.tcl \
+                scripts/layout_targets.py scripts/pin_order_doc.py
 	@mkdir -p $(CHECKS)
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE_LAYOUT) CHECK_CONFIG=$(TILE_FLOW)/config.mk CHECK_LEFS='$(TILE_LEFS)' \
 	CHECK_CHAINS=$(TILE_CHAINS) openroad -exit -no_init -no_splash scripts/check_layout.tcl \
 	    > $(CHECKS)/layout_tile.log 2>&1 || true
 	CHECK_LEVEL=lane CHECK_DEF=$(LANE_LAYOUT) CHECK_CONFIG=$(LANE_FLOW)/config.mk CHECK_LEFS='$(LANE_LEFS)' \
-	CHECK_CHAINS=$(LANE_CHAINS) openroad -exit -no_init -no_splash scripts/check_layout.tcl \
+	CHECK_CHAINS=$(LANE_CHAINS) CHECK_PINS=$(LANE_PIN_TABLE) openroad -exit -no_init -no_splash scripts/check_layout.tcl \
 	    > $(CHECKS)/layout_lane.log 2>&1 || true
 	UTILIZATION_ROLE=sized UTILIZATION_SIZED=$(TILE_RESULTS)/2_floorplan.odb \
 	    $(ROUTER_RUN) scripts/tile_utilization.tcl > $(CHECKS)/utilization.log 2>&1 || true
 	UTILIZATION_ROLE=final UTILIZATION_DEF=$(TILE_LAYOUT) UTILIZATION_LEFS='$(TILE_LEFS)' \
 	    $(ROUTER_RUN) scripts/tile_utilization.tcl > $(CHECKS)/density.log 2>&1 || true
 	@grep -h '^info' $(CHECKS)/density.log || { tail -5 $(CHECKS)/density.log; exit 1; }
-	python3 scripts/layout_targets.py $(CHECKS)/layout_tile.log $(CHECKS)/layout_lane.log $(CHECKS)/utilization.log
+	python3 scripts/layout_targets.py $(CHECKS)/layout_tile.log $(CHECKS)/layout_lane.log $(CHECKS)/utilization.log \
+	    $(LANE_PIN_TABLE) $(LANE_PIN_DOCUMENT)
 
 # Cell models for simulation, from the kit's Liberty
 # Clock gates come out without a function, so their model stands in tb/cells.

@@ -3,6 +3,9 @@
 
 import re
 import sys
+from pathlib import Path
+
+import pin_order_doc
 
 # (report, line name, what the target is called here)
 TARGETS = [
@@ -11,6 +14,7 @@ TARGETS = [
     ("tile", "utilization", "tile utilization"),
     ("tile", "pin_sides", "tile pin sides"),
     ("lane", "pin_sides", "lane pin sides"),
+    ("lane", "pin_order", "lane pin order"),
 ]
 LINE = re.compile(r"^(ok|MISS)\s+(\w+)\s+(.*)$")
 
@@ -31,8 +35,8 @@ def read_report(path, complete):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: layout_targets.py TILE_CHECK LANE_CHECK TILE_UTILIZATION")
+    if len(sys.argv) != 6:
+        sys.exit("usage: layout_targets.py TILE_CHECK LANE_CHECK TILE_UTILIZATION PIN_TABLE PIN_DOCUMENT")
     reports = {"tile": read_report(sys.argv[1], True), "lane": read_report(sys.argv[2], True)}
 
     # The layout check counts fill and decaps into the tile's utilization,
@@ -49,6 +53,19 @@ def main():
         verdict, figure = reports[level][name]
         print(f"{verdict:4} {target:30} {figure}")
         missed += verdict != "ok"
+
+    # The integration notes' pin order, as written from the table
+    table, section = sys.argv[4], sys.argv[5]
+    try:
+        agrees = Path(section).read_text() == pin_order_doc.document(pin_order_doc.read_table(table), table)
+    except (OSError, ValueError) as error:
+        sys.exit(f"pin order document: {error}")
+    if agrees:
+        figure = f"{section} as written from {table}"
+    else:
+        figure = f"{section} differs from what {table} gives (make pin-order-lane)"
+    print(f"{'ok' if agrees else 'MISS':4} {'lane pin order document':30} {figure}")
+    missed += not agrees
     sys.exit(1 if missed else 0)
 
 

@@ -32,6 +32,7 @@ export LANE_REGION = 32
 export LANE_RAM_GAP = 2
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(LANE_FLOW)/footprint.tcl
+export LANE_PIN_TABLE = $(LANE_FLOW)/pins.csv
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/post_floorplan.tcl
 
 # Keep-outs: no rows within this distance of a tile or the SRAM (um)

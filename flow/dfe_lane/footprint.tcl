@@ -1,4 +1,4 @@
-# Tiles, SRAM and top pins, placed from the lane geometry
+# Tiles and SRAM placed from the lane geometry, top pins from the pin table
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
@@ -34,114 +34,55 @@ $ram setOrient $lane::ram_orientation
 $ram setLocation $lane::ram_x $lane::ram_y
 $ram setPlacementStatus FIRM
 
-# Pin tracks
-# Pins sit on the routing tracks of their layer: M5 on the north and south
-# edges, the layer of the tile pins they face, and M4 on the west and east.
-proc lane::track {layer_name along} {
-    set block [ord::get_db_block]
+# Pins from the pin table
+# Every signal port has exactly one row, on a track of its layer along an
+# edge that the layer runs across.
+source [file join [file dirname [info script]] pin_table.tcl]
+set table $::env(LANE_PIN_TABLE)
+set die [$block getDieArea]
+set listed [dict create]
+set tracks [dict create]
+foreach row [lane::read_pin_table $table] {
+    set name [dict get $row pin]
+    set edge [dict get $row edge]
+    set layer_name [dict get $row layer]
+    set position [dict get $row position]
+    set where "$table:[dict get $row line]"
+
+    if {[dict exists $listed $name]} { error "$where: $name is listed twice" }
+    dict set listed $name 1
+    if {[dict exists $tracks $edge $layer_name $position]} {
+        error "$where: $name and [dict get $tracks $edge $layer_name $position] on one $layer_name track of the $edge edge"
+    }
+    dict set tracks $edge $layer_name $position $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} { error "$where: the design has no signal port $name" }
+
     set layer [[$block getTech] findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    if {[$layer getDirection] eq "VERTICAL"} {
-        lassign [$grid getGridPatternX 0] origin count step
-    } else {
-        lassign [$grid getGridPatternY 0] origin count step
+    if {$layer eq "NULL"} { error "$where: no layer $layer_name" }
+    set across [expr {$edge in {south north} ? "VERTICAL" : "HORIZONTAL"}]
+    if {[$layer getDirection] ne $across} { error "$where: $layer_name does not run across the $edge edge" }
+    if {[lane::track $layer_name $position] != $position} {
+        error "$where: $name at [dict get $row position_um] um is off the $layer_name tracks"
     }
-    expr {$origin + round(double($along - $origin) / $step) * $step}
-}
-
-proc lane::pin {name layer x y} {
-    set tech [[ord::get_db_block] getTech]
-    set width [[$tech findLayer $layer] getWidth]
-    set length [expr {8 * $width}]
-    if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
-        set size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $length]]
-    } else {
-        set size [list [ord::dbu_to_microns $length] [ord::dbu_to_microns $width]]
+    lassign [lane::pin_box $edge $layer_name $position] x0 y0 x1 y1
+    if {$x0 < [$die xMin] || $x1 > [$die xMax] || $y0 < [$die yMin] || $y1 > [$die yMax]} {
+        error "$where: $name at [dict get $row position_um] um lies off the $edge edge"
     }
-    place_pin -pin_name $name -layer $layer -pin_size $size -force_to_die_boundary \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
 
-# The x of a tile pin on the tile's south or north edge, or a spread
-# position across the tile when the abstract has the pin elsewhere.
-proc lane::above_tile_pin {tile pin_name edge index count} {
-    variable tile_master
-    variable tile_width
-    set tile_x [lindex $::lane::tile_x $tile]
-    set mterm [$tile_master findMTerm $pin_name]
-    if {$mterm ne "NULL"} {
-        set box [$mterm getBBox]
-        if {$edge eq "south"} {
-            set on_edge [expr {[$box yMin] == 0}]
-        } else {
-            set on_edge [expr {[$box yMax] == [$tile_master getHeight]}]
-        }
-        if {$on_edge} { return [expr {$tile_x + ([$box xMin] + [$box xMax]) / 2}] }
-    }
-    expr {$tile_x + ($index * 2 + 1) * $tile_width / (2 * $count)}
-}
-
-# Equalizer word, south edge under each symbol's own tile
-set symbols [expr {[lane::width eq_i] / 8}]
-if {$symbols != 4 * $lane::tiles} { error "eq_i holds $symbols symbols, expected [expr {4 * $lane::tiles}]" }
-for {set symbol 0} {$symbol < $symbols} {incr symbol} {
-    set tile [expr {$symbol / 4}]
-    set position [expr {$symbol % 4}]
-    for {set bit 0} {$bit < 8} {incr bit} {
-        set tile_bit [expr {8 * $position + $bit}]
-        set x [lane::above_tile_pin $tile "x_i\[$tile_bit\]" south $tile_bit 32]
-        lane::pin "eq_i\[[expr {8 * $symbol + $bit}]\]" M5 [lane::track M5 $x] 0
+    set size [list [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+    set centre [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]]
+    place_pin -pin_name $name -layer $layer_name -pin_size $size -location $centre -force_to_die_boundary
+    set box [$bterm getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} {
+        error "$where: $name came to ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax]), not ($x0 $y0) ($x1 $y1)"
     }
 }
 
-# Decisions and error signs, north edge above each symbol's tile
-for {set symbol 0} {$symbol < $symbols} {incr symbol} {
-    set tile [expr {$symbol / 4}]
-    set position [expr {$symbol % 4}]
-    for {set bit 0} {$bit < 2} {incr bit} {
-        set tile_bit [expr {2 * $position + $bit}]
-        set x [lane::above_tile_pin $tile "dec_o\[$tile_bit\]" north $tile_bit 12]
-        lane::pin "dec_o\[[expr {2 * $symbol + $bit}]\]" M5 [lane::track M5 $x] $lane::die_height
-    }
-    set x [lane::above_tile_pin $tile "err_o\[$position\]" north [expr {8 + $position}] 12]
-    lane::pin "err_o\[$symbol\]" M5 [lane::track M5 $x] $lane::die_height
-}
-
-# Raw samples and ring, west in and east out
-# Each output bit lies at the height of its input bit, so that lanes placed
-# side by side join by straight wires.
-set edge_pins {}
-for {set bit 0} {$bit < [lane::width raw_i]} {incr bit} { lappend edge_pins raw $bit }
-for {set bit 0} {$bit < [lane::width ring_i]} {incr bit} { lappend edge_pins ring $bit }
-set count [expr {[llength $edge_pins] / 2}]
-set span [expr {$lane::die_height - 2 * $lane::strip_y}]
-set index 0
-foreach {bus bit} $edge_pins {
-    set y [lane::track M4 [expr {$lane::strip_y + ($index * 2 + 1) * $span / (2 * $count)}]]
-    lane::pin "${bus}_i\[$bit\]" M4 0 $y
-    lane::pin "${bus}_o\[$bit\]" M4 $lane::die_width $y
-    incr index
-}
-
-# Clocks, resets and scan at the south edge of the region, clk in the middle
-set chains [lane::width scan_in]
-set region_pins {}
-for {set chain 0} {$chain < $chains} {incr chain} { lappend region_pins "scan_in\[$chain\]" }
-lappend region_pins rst_n ring_clk clk ring_rst_n scan_en
-for {set chain 0} {$chain < $chains} {incr chain} { lappend region_pins "scan_out\[$chain\]" }
-set count [llength $region_pins]
-set span [expr {$lane::region_east - $lane::region_west}]
-set index 0
-foreach name $region_pins {
-    set x [expr {$lane::region_west + ($index * 2 + 1) * $span / (2 * $count)}]
-    lane::pin $name M5 [lane::track M5 $x] 0
-    incr index
-}
-
-# Every signal port must have a pin.
+set missing {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
-        error "port [$bterm getName] has no pin"
-    }
+    if {![dict exists $listed [$bterm getName]]} { lappend missing [$bterm getName] }
 }
+if {[llength $missing]} { error "[llength $missing] ports missing from $table: [lrange $missing 0 9]" }
+puts "pins placed from $table: [dict size $listed]"

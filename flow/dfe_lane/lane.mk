@@ -1,11 +1,14 @@
 # Lane top: synthesis with the tiles as macros, floorplan, placement, clock
 # tree, routing, final views and checks
 
-.PHONY: synth-lane floorplan-lane place-lane timing-lane check-lane ci-lane cts-lane grt-lane route-lane final-lane
+.PHONY: synth-lane floorplan-lane place-lane timing-lane check-lane ci-lane cts-lane grt-lane route-lane final-lane \
+        pin-order-lane pin-order-lane-check
 
 LANE_RTL := rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LANE_SDC := constraints/dfe_lane.func.sdc
 LANE_FLOW := flow/dfe_lane
+LANE_PIN_TABLE := $(LANE_FLOW)/pins.csv
+LANE_PIN_DOCUMENT := doc/pin_order_section.rst
 
 # The top's tree may spread its sinks by 40 ps, which leaves the rest of the
 # lane's 100 ps to the tiles' own trees (ps).
@@ -45,8 +48,8 @@ final-lane: $(LANE_FINAL_DEF) $(LANE_FINAL_GDS) $(LANE_FINAL_PICTURE)
 
 # Inputs of each lane stage, by content
 LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk
-LANE_FLOORPLAN_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl floorplan.tcl footprint.tcl \
-                         fastroute.tcl pdn.tcl post_pdn.tcl post_floorplan.tcl) flow/common/scan.tcl tools/tools.mk
+LANE_FLOORPLAN_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl floorplan.tcl footprint.tcl pin_table.tcl \
+                         pins.csv fastroute.tcl pdn.tcl post_pdn.tcl post_floorplan.tcl) flow/common/scan.tcl tools/tools.mk
 LANE_PLACE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl place.tcl post_place.tcl \
                      repair.tcl settings.tcl) flow/common/scan.tcl
 LANE_CTS_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk lane.mk cts.tcl post_cts.tcl) $(LANE_SDC) tools/tools.mk
@@ -141,11 +144,31 @@ $(LANE_TIMING): $(LANE_RESULTS)/3_place.odb $(LANE_SDC) $(LANE_FLOW)/report.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) $(LANE_FLOW)/report.tcl > $(LANE_BUILD)/placed_timing.log 2>&1 \
 	|| { tail -20 $(LANE_BUILD)/placed_timing.log; exit 1; }
 
-# Floorplan and scan targets of the placed lane
-$(LANE_CHECK): $(LANE_PLACED) scripts/check_layout.tcl $(LANE_FLOW)/config.mk $(TILE_LEF)
-	CHECK_LEVEL=lane CHECK_DEF=$(LANE_PLACED) CHECK_CONFIG=$(LANE_FLOW)/config.mk \
+# Floorplan, pin and scan targets of the placed lane
+$(LANE_CHECK): $(LANE_PLACED) scripts/check_layout.tcl $(LANE_FLOW)/config.mk $(LANE_PIN_TABLE) $(TILE_LEF)
+	CHECK_LEVEL=lane CHECK_DEF=$(LANE_PLACED) CHECK_CONFIG=$(LANE_FLOW)/config.mk CHECK_PINS=$(LANE_PIN_TABLE) \
 	CHECK_LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' CHECK_CHAINS=$(LANE_BUILD)/scan_chains.txt \
 	openroad -exit -no_init -no_splash scripts/check_layout.tcl > $@.log 2>&1 \
 	    || { grep -v '^\[INFO' $@.log; exit 1; }
 	grep -v '^\[INFO' $@.log > $@
 	cat $@
+
+# Pin table
+# The table is written from the placement rule on the grid of the present
+# floorplan and is the source of every pin's place from then on. Rerun it
+# when the tile's pins, the outline or the grid change, which the check
+# target shows, and keep the integration notes' section written from it.
+pin_order = PIN_ORDER_DB=$(LANE_RESULTS)/2_floorplan.odb PIN_ORDER_TABLE=$(1) \
+            $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT)/$(LANE_FLOW)/pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
+            > $(LANE_BUILD)/pin_order.log 2>&1 || { tail -20 $(LANE_BUILD)/pin_order.log; exit 1; }
+
+pin-order-lane:
+	$(call pin_order,$(PROJECT)/$(LANE_PIN_TABLE))
+	grep '^pin table' $(LANE_BUILD)/pin_order.log
+	python3 scripts/pin_order_doc.py $(LANE_PIN_TABLE) $(LANE_PIN_DOCUMENT)
+
+pin-order-lane-check:
+	$(call pin_order,$(LANE_BUILD)/pins_by_rule.csv)
+	diff $(LANE_PIN_TABLE) $(LANE_BUILD)/pins_by_rule.csv > $(LANE_BUILD)/pins_by_rule.diff \
+	    || { head -20 $(LANE_BUILD)/pins_by_rule.diff; echo "$(LANE_PIN_TABLE) differs from its rule"; exit 1; }
+	@echo "$(LANE_PIN_TABLE) agrees with its rule on $(LANE_RESULTS)/2_floorplan.odb"
