@@ -156,6 +156,7 @@ $(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
 
 -include flow/dfe_lane/lane.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 # Floorplan and scan targets of the placed tile
 TILE_CHECK := $(TILE_BUILD)/check_layout.txt
