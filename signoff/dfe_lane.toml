@@ -17,50 +17,53 @@ lef = "build/dfe_tile/abstract/dfe_tile.lef"
 gds = "build/dfe_tile/final.gds"
 lib = { slow = "build/dfe_tile/abstract/dfe_tile_ss.lib", typical = "build/dfe_tile/abstract/dfe_tile_tt.lib", fast = "build/dfe_tile/abstract/dfe_tile_ff.lib" }
 
-# Supply bumps on M9, in a staggered array centred on the die: rows 21 um
-# apart, VDD and VSS in turn, bumps 42 um apart in a row and each row offset
-# by 21 um from the one before, so the nearest bumps are 30 um apart. Each
-# bump stands over the nearest M9 strap of its rail, with its 16 um pad
-# inside the die, and feeds the strap at three points under the pad.
+# Supply bumps on M9, in a staggered array: rows 21 um apart, VDD and VSS
+# in turn, bumps 42 um apart in a row and each row offset by 21 um from the
+# one before, so the nearest bumps are 30 um apart. The array is placed so
+# that both rails have a bump column within 12 um of the end tiles' middles
+# (VDD at x = 12 + 42k, VSS at x = 33 + 42k). Each bump stands over the
+# nearest M9 strap of its rail, with its 16 um pad inside the die, and feeds
+# the strap at three points under the pad.
 [power]
 sources.VDD = [
-    ["M9", 42.0, 4.5], ["M9", 42.0, 10.5], ["M9", 42.0, 16.5], ["M9", 84.0, 4.5], ["M9", 84.0, 10.5], ["M9", 84.0, 16.5],
-    ["M9", 126.0, 4.5], ["M9", 126.0, 10.5], ["M9", 126.0, 16.5], ["M9", 168.0, 4.5], ["M9", 168.0, 10.5], ["M9", 168.0, 16.5],
-    ["M9", 210.0, 4.5], ["M9", 210.0, 10.5], ["M9", 210.0, 16.5], ["M9", 252.0, 4.5], ["M9", 252.0, 10.5], ["M9", 252.0, 16.5],
-    ["M9", 294.0, 4.5], ["M9", 294.0, 10.5], ["M9", 294.0, 16.5], ["M9", 336.0, 4.5], ["M9", 336.0, 10.5], ["M9", 336.0, 16.5],
-    ["M9", 378.0, 4.5], ["M9", 378.0, 10.5], ["M9", 378.0, 16.5], ["M9", 420.0, 4.5], ["M9", 420.0, 10.5], ["M9", 420.0, 16.5],
-    ["M9", 462.0, 4.5], ["M9", 462.0, 10.5], ["M9", 462.0, 16.5], ["M9", 42.0, 46.5], ["M9", 42.0, 52.5], ["M9", 42.0, 58.5],
-    ["M9", 84.0, 46.5], ["M9", 84.0, 52.5], ["M9", 84.0, 58.5], ["M9", 126.0, 46.5], ["M9", 126.0, 52.5], ["M9", 126.0, 58.5],
-    ["M9", 168.0, 46.5], ["M9", 168.0, 52.5], ["M9", 168.0, 58.5], ["M9", 210.0, 46.5], ["M9", 210.0, 52.5], ["M9", 210.0, 58.5],
-    ["M9", 252.0, 46.5], ["M9", 252.0, 52.5], ["M9", 252.0, 58.5], ["M9", 294.0, 46.5], ["M9", 294.0, 52.5], ["M9", 294.0, 58.5],
-    ["M9", 336.0, 46.5], ["M9", 336.0, 52.5], ["M9", 336.0, 58.5], ["M9", 378.0, 46.5], ["M9", 378.0, 52.5], ["M9", 378.0, 58.5],
-    ["M9", 420.0, 46.5], ["M9", 420.0, 52.5], ["M9", 420.0, 58.5], ["M9", 462.0, 46.5], ["M9", 462.0, 52.5], ["M9", 462.0, 58.5],
-    ["M9", 42.0, 88.5], ["M9", 42.0, 94.5], ["M9", 42.0, 100.5], ["M9", 84.0, 88.5], ["M9", 84.0, 94.5], ["M9", 84.0, 100.5],
-    ["M9", 126.0, 88.5], ["M9", 126.0, 94.5], ["M9", 126.0, 100.5], ["M9", 168.0, 88.5], ["M9", 168.0, 94.5], ["M9", 168.0, 100.5],
-    ["M9", 210.0, 88.5], ["M9", 210.0, 94.5], ["M9", 210.0, 100.5], ["M9", 252.0, 88.5], ["M9", 252.0, 94.5], ["M9", 252.0, 100.5],
-    ["M9", 294.0, 88.5], ["M9", 294.0, 94.5], ["M9", 294.0, 100.5], ["M9", 336.0, 88.5], ["M9", 336.0, 94.5], ["M9", 336.0, 100.5],
-    ["M9", 378.0, 88.5], ["M9", 378.0, 94.5], ["M9", 378.0, 100.5], ["M9", 420.0, 88.5], ["M9", 420.0, 94.5], ["M9", 420.0, 100.5],
-    ["M9", 462.0, 88.5], ["M9", 462.0, 94.5], ["M9", 462.0, 100.5],
+    ["M9", 12.0, 4.5], ["M9", 12.0, 10.5], ["M9", 12.0, 16.5], ["M9", 54.0, 4.5], ["M9", 54.0, 10.5], ["M9", 54.0, 16.5],
+    ["M9", 96.0, 4.5], ["M9", 96.0, 10.5], ["M9", 96.0, 16.5], ["M9", 138.0, 4.5], ["M9", 138.0, 10.5], ["M9", 138.0, 16.5],
+    ["M9", 180.0, 4.5], ["M9", 180.0, 10.5], ["M9", 180.0, 16.5], ["M9", 222.0, 4.5], ["M9", 222.0, 10.5], ["M9", 222.0, 16.5],
+    ["M9", 264.0, 4.5], ["M9", 264.0, 10.5], ["M9", 264.0, 16.5], ["M9", 306.0, 4.5], ["M9", 306.0, 10.5], ["M9", 306.0, 16.5],
+    ["M9", 348.0, 4.5], ["M9", 348.0, 10.5], ["M9", 348.0, 16.5], ["M9", 390.0, 4.5], ["M9", 390.0, 10.5], ["M9", 390.0, 16.5],
+    ["M9", 432.0, 4.5], ["M9", 432.0, 10.5], ["M9", 432.0, 16.5], ["M9", 474.0, 4.5], ["M9", 474.0, 10.5], ["M9", 474.0, 16.5],
+    ["M9", 12.0, 46.5], ["M9", 12.0, 52.5], ["M9", 12.0, 58.5], ["M9", 54.0, 46.5], ["M9", 54.0, 52.5], ["M9", 54.0, 58.5],
+    ["M9", 96.0, 46.5], ["M9", 96.0, 52.5], ["M9", 96.0, 58.5], ["M9", 138.0, 46.5], ["M9", 138.0, 52.5], ["M9", 138.0, 58.5],
+    ["M9", 180.0, 46.5], ["M9", 180.0, 52.5], ["M9", 180.0, 58.5], ["M9", 222.0, 46.5], ["M9", 222.0, 52.5], ["M9", 222.0, 58.5],
+    ["M9", 264.0, 46.5], ["M9", 264.0, 52.5], ["M9", 264.0, 58.5], ["M9", 306.0, 46.5], ["M9", 306.0, 52.5], ["M9", 306.0, 58.5],
+    ["M9", 348.0, 46.5], ["M9", 348.0, 52.5], ["M9", 348.0, 58.5], ["M9", 390.0, 46.5], ["M9", 390.0, 52.5], ["M9", 390.0, 58.5],
+    ["M9", 432.0, 46.5], ["M9", 432.0, 52.5], ["M9", 432.0, 58.5], ["M9", 474.0, 46.5], ["M9", 474.0, 52.5], ["M9", 474.0, 58.5],
+    ["M9", 12.0, 88.5], ["M9", 12.0, 94.5], ["M9", 12.0, 100.5], ["M9", 54.0, 88.5], ["M9", 54.0, 94.5], ["M9", 54.0, 100.5],
+    ["M9", 96.0, 88.5], ["M9", 96.0, 94.5], ["M9", 96.0, 100.5], ["M9", 138.0, 88.5], ["M9", 138.0, 94.5], ["M9", 138.0, 100.5],
+    ["M9", 180.0, 88.5], ["M9", 180.0, 94.5], ["M9", 180.0, 100.5], ["M9", 222.0, 88.5], ["M9", 222.0, 94.5], ["M9", 222.0, 100.5],
+    ["M9", 264.0, 88.5], ["M9", 264.0, 94.5], ["M9", 264.0, 100.5], ["M9", 306.0, 88.5], ["M9", 306.0, 94.5], ["M9", 306.0, 100.5],
+    ["M9", 348.0, 88.5], ["M9", 348.0, 94.5], ["M9", 348.0, 100.5], ["M9", 390.0, 88.5], ["M9", 390.0, 94.5], ["M9", 390.0, 100.5],
+    ["M9", 432.0, 88.5], ["M9", 432.0, 94.5], ["M9", 432.0, 100.5], ["M9", 474.0, 88.5], ["M9", 474.0, 94.5], ["M9", 474.0, 100.5],
 ]
 sources.VSS = [
-    ["M9", 21.0, 25.5], ["M9", 21.0, 31.5], ["M9", 21.0, 37.5], ["M9", 63.0, 25.5], ["M9", 63.0, 31.5], ["M9", 63.0, 37.5],
-    ["M9", 105.0, 25.5], ["M9", 105.0, 31.5], ["M9", 105.0, 37.5], ["M9", 147.0, 25.5], ["M9", 147.0, 31.5], ["M9", 147.0, 37.5],
-    ["M9", 189.0, 25.5], ["M9", 189.0, 31.5], ["M9", 189.0, 37.5], ["M9", 231.0, 25.5], ["M9", 231.0, 31.5], ["M9", 231.0, 37.5],
-    ["M9", 273.0, 25.5], ["M9", 273.0, 31.5], ["M9", 273.0, 37.5], ["M9", 315.0, 25.5], ["M9", 315.0, 31.5], ["M9", 315.0, 37.5],
-    ["M9", 357.0, 25.5], ["M9", 357.0, 31.5], ["M9", 357.0, 37.5], ["M9", 399.0, 25.5], ["M9", 399.0, 31.5], ["M9", 399.0, 37.5],
-    ["M9", 441.0, 25.5], ["M9", 441.0, 31.5], ["M9", 441.0, 37.5], ["M9", 483.0, 25.5], ["M9", 483.0, 31.5], ["M9", 483.0, 37.5],
-    ["M9", 21.0, 67.5], ["M9", 21.0, 73.5], ["M9", 21.0, 79.5], ["M9", 63.0, 67.5], ["M9", 63.0, 73.5], ["M9", 63.0, 79.5],
-    ["M9", 105.0, 67.5], ["M9", 105.0, 73.5], ["M9", 105.0, 79.5], ["M9", 147.0, 67.5], ["M9", 147.0, 73.5], ["M9", 147.0, 79.5],
-    ["M9", 189.0, 67.5], ["M9", 189.0, 73.5], ["M9", 189.0, 79.5], ["M9", 231.0, 67.5], ["M9", 231.0, 73.5], ["M9", 231.0, 79.5],
-    ["M9", 273.0, 67.5], ["M9", 273.0, 73.5], ["M9", 273.0, 79.5], ["M9", 315.0, 67.5], ["M9", 315.0, 73.5], ["M9", 315.0, 79.5],
-    ["M9", 357.0, 67.5], ["M9", 357.0, 73.5], ["M9", 357.0, 79.5], ["M9", 399.0, 67.5], ["M9", 399.0, 73.5], ["M9", 399.0, 79.5],
-    ["M9", 441.0, 67.5], ["M9", 441.0, 73.5], ["M9", 441.0, 79.5], ["M9", 483.0, 67.5], ["M9", 483.0, 73.5], ["M9", 483.0, 79.5],
-    ["M9", 21.0, 109.5], ["M9", 21.0, 115.5], ["M9", 21.0, 121.5], ["M9", 63.0, 109.5], ["M9", 63.0, 115.5], ["M9", 63.0, 121.5],
-    ["M9", 105.0, 109.5], ["M9", 105.0, 115.5], ["M9", 105.0, 121.5], ["M9", 147.0, 109.5], ["M9", 147.0, 115.5], ["M9", 147.0, 121.5],
-    ["M9", 189.0, 109.5], ["M9", 189.0, 115.5], ["M9", 189.0, 121.5], ["M9", 231.0, 109.5], ["M9", 231.0, 115.5], ["M9", 231.0, 121.5],
-    ["M9", 273.0, 109.5], ["M9", 273.0, 115.5], ["M9", 273.0, 121.5], ["M9", 315.0, 109.5], ["M9", 315.0, 115.5], ["M9", 315.0, 121.5],
-    ["M9", 357.0, 109.5], ["M9", 357.0, 115.5], ["M9", 357.0, 121.5], ["M9", 399.0, 109.5], ["M9", 399.0, 115.5], ["M9", 399.0, 121.5],
-    ["M9", 441.0, 109.5], ["M9", 441.0, 115.5], ["M9", 441.0, 121.5], ["M9", 483.0, 109.5], ["M9", 483.0, 115.5], ["M9", 483.0, 121.5],
+    ["M9", 33.0, 25.5], ["M9", 33.0, 31.5], ["M9", 33.0, 37.5], ["M9", 75.0, 25.5], ["M9", 75.0, 31.5], ["M9", 75.0, 37.5],
+    ["M9", 117.0, 25.5], ["M9", 117.0, 31.5], ["M9", 117.0, 37.5], ["M9", 159.0, 25.5], ["M9", 159.0, 31.5], ["M9", 159.0, 37.5],
+    ["M9", 201.0, 25.5], ["M9", 201.0, 31.5], ["M9", 201.0, 37.5], ["M9", 243.0, 25.5], ["M9", 243.0, 31.5], ["M9", 243.0, 37.5],
+    ["M9", 285.0, 25.5], ["M9", 285.0, 31.5], ["M9", 285.0, 37.5], ["M9", 327.0, 25.5], ["M9", 327.0, 31.5], ["M9", 327.0, 37.5],
+    ["M9", 369.0, 25.5], ["M9", 369.0, 31.5], ["M9", 369.0, 37.5], ["M9", 411.0, 25.5], ["M9", 411.0, 31.5], ["M9", 411.0, 37.5],
+    ["M9", 453.0, 25.5], ["M9", 453.0, 31.5], ["M9", 453.0, 37.5], ["M9", 495.0, 25.5], ["M9", 495.0, 31.5], ["M9", 495.0, 37.5],
+    ["M9", 33.0, 67.5], ["M9", 33.0, 73.5], ["M9", 33.0, 79.5], ["M9", 75.0, 67.5], ["M9", 75.0, 73.5], ["M9", 75.0, 79.5],
+    ["M9", 117.0, 67.5], ["M9", 117.0, 73.5], ["M9", 117.0, 79.5], ["M9", 159.0, 67.5], ["M9", 159.0, 73.5], ["M9", 159.0, 79.5],
+    ["M9", 201.0, 67.5], ["M9", 201.0, 73.5], ["M9", 201.0, 79.5], ["M9", 243.0, 67.5], ["M9", 243.0, 73.5], ["M9", 243.0, 79.5],
+    ["M9", 285.0, 67.5], ["M9", 285.0, 73.5], ["M9", 285.0, 79.5], ["M9", 327.0, 67.5], ["M9", 327.0, 73.5], ["M9", 327.0, 79.5],
+    ["M9", 369.0, 67.5], ["M9", 369.0, 73.5], ["M9", 369.0, 79.5], ["M9", 411.0, 67.5], ["M9", 411.0, 73.5], ["M9", 411.0, 79.5],
+    ["M9", 453.0, 67.5], ["M9", 453.0, 73.5], ["M9", 453.0, 79.5], ["M9", 495.0, 67.5], ["M9", 495.0, 73.5], ["M9", 495.0, 79.5],
+    ["M9", 33.0, 109.5], ["M9", 33.0, 115.5], ["M9", 33.0, 121.5], ["M9", 75.0, 109.5], ["M9", 75.0, 115.5], ["M9", 75.0, 121.5],
+    ["M9", 117.0, 109.5], ["M9", 117.0, 115.5], ["M9", 117.0, 121.5], ["M9", 159.0, 109.5], ["M9", 159.0, 115.5], ["M9", 159.0, 121.5],
+    ["M9", 201.0, 109.5], ["M9", 201.0, 115.5], ["M9", 201.0, 121.5], ["M9", 243.0, 109.5], ["M9", 243.0, 115.5], ["M9", 243.0, 121.5],
+    ["M9", 285.0, 109.5], ["M9", 285.0, 115.5], ["M9", 285.0, 121.5], ["M9", 327.0, 109.5], ["M9", 327.0, 115.5], ["M9", 327.0, 121.5],
+    ["M9", 369.0, 109.5], ["M9", 369.0, 115.5], ["M9", 369.0, 121.5], ["M9", 411.0, 109.5], ["M9", 411.0, 115.5], ["M9", 411.0, 121.5],
+    ["M9", 453.0, 109.5], ["M9", 453.0, 115.5], ["M9", 453.0, 121.5], ["M9", 495.0, 109.5], ["M9", 495.0, 115.5], ["M9", 495.0, 121.5],
 ]
 
 [[mode]]
