@@ -19,6 +19,8 @@
 #                           CLOCKS clk unless given
 #   ROUTER                  the router, for our own scripts on its databases (ROUTER_RUN runs one)
 #   PICTURE                 openroad, which draws the pictures that the router can't
+#   TIMER_SETUP             Tcl that our own timing sessions in the router source before reading
+#                           libraries (exported)
 #   copy_if_changed         recipe, $(call copy_if_changed,FROM,TO): a copy whose time moves only
 #                           when its content does
 #   stamp                   recipe, $(call stamp,FILE,INPUTS): FILE changes only when the content
@@ -44,6 +46,8 @@ EQCHECK := eqcheck
 ROUTER := $(or $(shell command -v laypnr),laypnr-not-found)
 ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+# Settings that the router's timing sessions of our own source first
+export TIMER_SETUP := $(PROJECT)/tools/timer.tcl
 
 # Cell libraries
 # The platform's own releases of each file, as its corner lists name them
