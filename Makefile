@@ -145,13 +145,13 @@ endif
 TILE_ABSTRACT = ODB_FILE=$(TILE_VIEW_DB) VIEW_STAGE=$(TILE_VIEW_STAGE) SDC_FILE=$(PROJECT)/$(TILE_SDC) \
                 ABSTRACT_DIR=$(TILE_BUILD)/abstract PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER_RUN) $(TILE_FLOW)/abstract.tcl
 
-$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
+$(TILE_LIB_SS) $(TILE_LEF) &: $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 	CORNER_NAME=ss CORNER_LIBS='$(LIBS_SS)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ss.log 2>&1
 
-$(TILE_LIB_TT): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
+$(TILE_LIB_TT): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 	CORNER_NAME=tt CORNER_LIBS='$(LIBS_TT)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_tt.log 2>&1
 
-$(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl
+$(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 	CORNER_NAME=ff CORNER_LIBS='$(LIBS_FF)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ff.log 2>&1
 
 -include flow/dfe_lane/lane.mk

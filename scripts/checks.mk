@@ -62,7 +62,7 @@ flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_LOGS): $(CHECKS)/flat_%.log: $(CHECKS)/dfe_tile.v $(CHECKS)/dfe_lane.v $(TILE_SPEF) $(LANE_SPEF) \
-                                    constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc scripts/flat_timing.tcl \
+                                    constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc scripts/flat_timing.tcl tools/timer.tcl \
                                     scripts/boundary_slack.tcl
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
 	FLAT_LIBS='$(if $(filter ss,$(call flat_corner,$*)),$(LIBS_SS),$(LIBS_FF)) $(LANE_RAM_LIB)' \
@@ -88,7 +88,7 @@ VIEW_TOLERANCE ?= 5
 VIEW_LOGS := $(CHECKS)/view_func_ss.log $(CHECKS)/view_func_ff.log
 
 $(VIEW_LOGS): $(CHECKS)/view_func_%.log: $(CHECKS)/dfe_lane.v $(LANE_SPEF) $(TILE_LIB_SS) $(TILE_LIB_FF) \
-                                         constraints/dfe_lane.func.sdc scripts/view_timing.tcl scripts/boundary_slack.tcl
+                                         constraints/dfe_lane.func.sdc scripts/view_timing.tcl scripts/boundary_slack.tcl tools/timer.tcl
 	VIEW_MODE=func VIEW_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(TILE_LIB_SS),$(LIBS_FF) $(TILE_LIB_FF)) $(LANE_RAM_LIB)' \
 	VIEW_LANE_NETLIST=$(CHECKS)/dfe_lane.v VIEW_LANE_SPEF=$(LANE_SPEF) VIEW_SDC=$(PROJECT)/constraints/dfe_lane.func.sdc \
 	VIEW_BOUNDARY=$(CHECKS)/boundary_view_$*.txt \

@@ -9,6 +9,8 @@ foreach name {FLAT_TILE_NETLIST FLAT_LANE_NETLIST FLAT_TILE_SPEF FLAT_LANE_SPEF 
 }
 
 # Both levels' netlists, each tile instance linked to the tile's netlist
+# Timer settings of our own sessions
+source $::env(TIMER_SETUP)
 foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_LANE_NETLIST)

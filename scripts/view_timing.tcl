@@ -6,6 +6,8 @@ foreach name {VIEW_LANE_NETLIST VIEW_LANE_SPEF VIEW_SDC} {
     if {![file readable $::env($name)]} { error "view timing: $name $::env($name) is missing" }
 }
 
+# Timer settings of our own sessions
+source $::env(TIMER_SETUP)
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_verilog $::env(VIEW_LANE_NETLIST)
 link_design dfe_lane

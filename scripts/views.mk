@@ -82,7 +82,7 @@ LIB_FILE=$(LANE_VIEWS)/dfe_lane_$(1).lib SPEF_FILE=$(2) $(if $(filter ss,$(1)),L
 $(LANE_VIEW) > $(VIEWS_WORK)/dfe_lane_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/dfe_lane_$(1).log; exit 1; }
 endef
 
-LANE_VIEW_INPUTS := $(LANE_DB) $(LANE_SDC) flow/common/views.tcl
+LANE_VIEW_INPUTS := $(LANE_DB) $(LANE_SDC) flow/common/views.tcl tools/timer.tcl
 
 $(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ss.spef $(LANE_VIEWS)/dfe_lane.lef &: $(LANE_VIEW_INPUTS) $(TILE_LIB_SS)
 	$(call lane_view,ss,$(LANE_VIEWS)/dfe_lane_ss.spef)

@@ -39,6 +39,8 @@ proc sdc_commands {file} {
     return $commands
 }
 
+# Timer settings of our own sessions
+source $::env(TIMER_SETUP)
 foreach lib $::env(READBACK_LIBS) { read_liberty $lib }
 
 # Design

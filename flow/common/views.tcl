@@ -6,6 +6,8 @@ set cell $::env(VIEW_CELL)
 set corner $::env(CORNER_NAME)
 file mkdir [file dirname $::env(LIB_FILE)] [file dirname $::env(SPEF_FILE)] $::env(WORK_DIR)
 
+# Timer settings of our own sessions
+source $::env(TIMER_SETUP)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 

@@ -3,6 +3,8 @@
 # port budgets. Written back from the timer, each budget stands as a plain
 # number against a reference register, so the file needs no other Tcl.
 
+# Timer settings of our own sessions
+source $::env(TIMER_SETUP)
 foreach lib $::env(MODE_LIBS) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)

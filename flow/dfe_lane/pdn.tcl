@@ -37,13 +37,15 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
-# Each tile has its own straps on M5, and its pins there are joined to the
-# M8 straps by via stacks of eight rows of cuts, which carry a tile's
-# current. More rows make the stack's M6 taller than the 0.64 um that the
-# deck allows (M6.W.2).
+# Each tile's M5 straps are its supply pins, and they are joined to the M8
+# straps by via stacks at every crossing. A stack is six rows of cuts tall:
+# its M6 shuts the top's horizontal wires out of that height over the
+# whole tile, and with eight rows a few gcells of M6 at the tiles' northern
+# crossings stayed over capacity. The drop has room for it (1.02% of the
+# 2.0% with eight rows).
 define_pdn_grid -name tile -macro -cells dfe_tile -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # Histogram SRAM
 # Its supply pins run east-west on M4. Straps of its own on M5 cross them

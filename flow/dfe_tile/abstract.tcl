@@ -7,6 +7,8 @@ set folder $::env(ABSTRACT_DIR)
 set routed [expr {$::env(VIEW_STAGE) eq "final"}]
 file mkdir $folder
 
+# Timer settings of our own sessions
+source $::env(TIMER_SETUP)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 read_db $::env(ODB_FILE)
 
