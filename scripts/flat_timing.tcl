@@ -51,7 +51,49 @@ if {[llength $missing]} {
 # Constraints
 # The port budgets count from the mean clock arrival once the tree is built.
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
-read_sdc $::env(FLAT_SDC)
+# Port budgets count from the mean clock arrival at the lane's own
+# registers, which sign-off sees with each tile as its view. Here the tiles'
+# registers would join the mean and move the reference by tens of ps, so a
+# copy of the constraints leaves them out of it, right after the file that
+# measures the mean is sourced.
+set text [read [set in [open $::env(FLAT_SDC)]]]
+close $in
+set source_line {source /opt/signoff/sdc.tcl}
+set tile_paths [lmap tile $tiles { get_full_name $tile }]
+set own_registers [string map [list TILES [list $tile_paths]] {
+proc ::clock_arrival::in_tile {pin} {
+    set name [get_full_name $pin]
+    foreach tile TILES { if {[string first "$tile/" $name] == 0} { return 1 } }
+    return 0
+}
+if {[info commands ::clock_arrival::sinks] ne ""} {
+    rename ::clock_arrival::sinks ::clock_arrival::sinks_with_tiles
+    proc ::clock_arrival::sinks {clock} {
+        set found {}
+        dict for {corner pins} [sinks_with_tiles $clock] {
+            dict for {pin time} $pins { if {![in_tile $pin]} { dict set found $corner $pin $time } }
+        }
+        return $found
+    }
+} else {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_with_tiles
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [latencies_with_tiles $skip] {
+            dict for {pin corners} $pins { if {![in_tile $pin]} { dict set found $clock $pin $corners } }
+        }
+        return $found
+    }
+}
+}]
+set sdc $::env(FLAT_SDC)
+if {[string first $source_line $text] >= 0} {
+    set sdc [file join [file dirname $::env(FLAT_REPORT)] [file rootname [file tail $::env(FLAT_REPORT)]].sdc]
+    set out [open $sdc w]
+    puts $out [string map [list $source_line "$source_line\n$own_registers"] $text]
+    close $out
+}
+read_sdc $sdc
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # Every register clocked
