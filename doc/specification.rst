@@ -805,8 +805,12 @@ outline that follows from it:
    * - Mid-array region, channels, strips
      - about 32 um, ten of 9.94 um, about 6 um
 
-After the clock tree and hold repair the tile's cells fill 63.2% of its
-core (run R5), above the 58% it was sized to.
+Tile utilization is the density the core is sized at: the cell area of the
+scan netlist, tap and end cells included, over the core area, 58 +- 5%
+(``make layout-targets`` measures it on the floorplan database, 59.8% in
+run R7). The clock tree, hold buffers and setup repair come on top of it,
+and the final density is reported beside it (62.9% in run R7: tree 0.7,
+hold 0.8 and repair 1.8 points).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -869,17 +873,20 @@ floorplan), except the first stage of every synchronizer and both flops of
 the two reset synchronizers, which keep their asynchronous clear. There are
 16 chains, one per tile, three for the top's ``clk`` flops and one for its
 ``ring_clk`` flops, so no chain mixes clocks. They are stitched by location
-after global placement. In scan shift ``scan_en`` is 1 and both clocks run
-at 100 MHz.
+after global placement, one clock branch at a time: all flops behind one
+clock gate (or on the free clock) are stitched before the chain moves to
+the nearest other branch, so that few shift paths see the skew between
+branches. In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz.
 
-The tile's grid has M1 and M2 rails and M5 straps at a 5.4 um pitch, which
-are its supply pins. The top adds its own rails and M5 straps in the region,
-channels and strips, and M8 and M9 straps over the whole die, with via
-stacks from M8 down to the tiles' M5 straps. The lane may drop 3% per rail.
-A tile's cells see the top's drop to the tile pins plus the tile's own drop,
-so the two add, and each level gets half: 1.5% for the tile and 1.5% for the
-top. The SRAM is taken as 2.5 mW, an estimate, because the macro has no
-power view.
+The tile's grid has M1 and M2 rails and M5 straps of 0.408 um at a 5.4 um
+pitch, which are its supply pins. The top adds its own rails and M5 straps
+in the region, channels and strips, and M8 and M9 straps over the whole
+die, with via stacks from M8 down to the tiles' M5 straps. The lane may
+drop 3% per rail. A tile's cells see the top's drop to the tile pins plus
+the tile's own drop, so the two add. The top's grid carries every tile's
+current from the bumps, so it gets the larger share: 2.0% for the top and
+1.0% for the tile. The SRAM is taken as 2.5 mW, an estimate, because the
+macro has no power view.
 
 SLVT cells may be at most 32% of the cells of the tile and of the top.
 
