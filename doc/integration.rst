@@ -1,231 +1,495 @@
 Integration notes
 =================
 
-The lane ``dfe_lane`` is a hard block of one row of twelve tiles with a
-top-level region in the middle of the array. It needs ``clk`` at 1.107 GHz
-and ``ring_clk`` at 250 MHz, takes the equalizer word from the south and
-gives decisions to the north, passes the raw ADC word from west to east, and
-joins the module's register ring from west to east. Its behaviour at the
-ports is in :doc:`interface` and its design in :doc:`specification`.
+The lane ``dfe_lane`` is a hard block of 506.736 x 126.090 um. It holds one
+east-west row of twelve ``dfe_tile`` instances and a top region between
+tiles 5 and 6 with the resolver, the ring node, the raw-bus stages and the
+histogram SRAM. It runs on ``clk`` at 1.107 GHz and ``ring_clk`` at
+250 MHz. It takes the equalizer word from the south and gives decisions
+and error signs to the north. The raw ADC word passes from west to east on
+its way to the calibration engine, and the register ring runs from west to
+east through every lane of the module. The ports and registers are
+specified in :doc:`interface` and the design in :doc:`specification`. Every
+pin's place is listed in `Pin order`_, as written from the pin table
+``flow/dfe_lane/pins.csv``.
 
-Views
------
+Hand-off views
+--------------
 
-The Makefile builds every view from a clean checkout. The tile's views are
-made the same way and are delivered with the lane, because the lane's
-netlist keeps the twelve tiles as instances.
+``make views`` writes the views of the lane and of its tile from their final
+routed databases into ``build/views/dfe_lane`` and ``build/views/dfe_tile``.
+Nothing there is committed. The lane's netlist keeps the twelve tiles and
+the SRAM as instances, so the tile's views go with the lane's. The target
+refuses to run on the placed tile that CI uses (``TILE_VIEW_STAGE`` other
+than ``final``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 12 34 54
 
    * - View
-     - Content
-     - State
+     - Files
+     - How it is made
    * - GDS
-     - The lane with its tiles and the SRAM merged into one layout.
-     - Not yet built (the flow reaches placement).
+     - ``dfe_lane.gds``, ``dfe_tile.gds``
+     - The flow's final GDS. The lane's already contains the tile layout
+       and a cell ``fakeram7_256x32``, which is empty because the PDK has
+       no SRAM layout.
    * - LEF
-     - Outline, signal pins on M4 and M5, supply pins on M9, and
-       blockages on the layers that the lane uses.
-     - Tile's built, lane's not yet.
+     - ``dfe_lane.lef``, ``dfe_tile.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed
+       database: outline, signal pins, ``VDD`` and ``VSS`` pins, and a
+       blockage over the whole block on every layer in use (M1 to M9 for
+       the lane, M1 to M5 for the tile).
    * - Liberty
-     - Timing views at SS, TT and FF. Each corner is written in a session
-       of its own with only that corner's cell libraries loaded, from the
-       constraints without their ``set_driving_cell`` lines.
-     - Tile's built from the placed tile, lane's not yet.
+     - ``dfe_lane_ss.lib``, ``_tt``, ``_ff`` and the tile's three
+     - ``write_timing_model``, one session for each corner with only that
+       corner's cell libraries (for the lane also the tile's view of the
+       same corner and the SRAM's view). The parasitics are extracted,
+       written as SPEF and read back first. The constraints are the
+       committed functional SDC without its ``set_driving_cell`` lines,
+       because a timing model would count the clock port's driver into
+       every arc.
    * - Netlist
-     - Verilog of the routed lane with the tiles as instances, and the
-       tile's own netlist.
-     - Not yet built.
+     - ``dfe_lane.v``, ``dfe_tile.v``
+     - The flow's final Verilog.
    * - SPEF
-     - Extracted parasitics of the lane's top and of the tile.
-     - Not yet built.
+     - ``dfe_lane_ss.spef``, ``dfe_lane_ff.spef`` and the tile's pair
+     - Written in the SS and FF sessions above. ASAP7 has one set of
+       extraction rules, so both corners' files come from the same rules.
    * - SDC
-     - ``constraints/dfe_lane.func.sdc`` (functional) and
-       ``constraints/dfe_lane.shift.sdc`` (scan shift), and the tile's pair.
-     - In the repository.
+     - ``dfe_lane_<corner>.func.sdc``, ``dfe_lane_<corner>.shift.sdc`` for
+       SS, TT and FF, and the tile's six
+     - ``write_sdc`` after the committed SDC of that mode has been read
+       with the routed database and its SPEF at that corner, as sign-off
+       reads it.
 
-The SDC files take the reference point of every port budget, the mean clock
-arrival at the port registers, from a procedure of the sign-off
-installation (``at_mean_arrival``). A chip flow without that procedure must
-give the same reference by its own means.
+The committed SDC takes the reference point of every port budget from a
+procedure of the sign-off installation (``at_mean_arrival``), which picks
+the register whose clock arrival lies nearest the mean. In a written file
+each budget stands as a plain number against that register, so the files
+need no Tcl of the sign-off installation. Sign-off picks the register anew
+in each corner's session, and it may be a different one at SS and at FF,
+with a different common clock path to the launching registers. A file
+written at one corner would therefore not match sign-off at another, and
+we write one SDC for each mode and corner.
 
-Pins
-----
+The lane's views come from ``flow/common/views.tcl`` and the SDC files from
+``flow/common/write_mode_sdc.tcl``. The tile's LEF, Liberty and SPEF are
+copies of what its abstract target writes with ``flow/dfe_tile/abstract.tcl``
+into ``build/dfe_tile/abstract``, which the lane's flow and sign-off read.
 
-The exact orders come from ``flow/dfe_lane/footprint.tcl``, which places
-every pin by query from the tile's abstract.
+Readback
+~~~~~~~~
+
+``make views-readback`` loads the views as a chip flow would and times the
+ports against the routed databases, in the functional mode at SS, TT and
+FF. It takes the views as they stand and builds none. For each level and
+corner it runs four sessions and reports the worst setup and hold slack of
+each port group: ``eq_i`` and ``raw_i`` to their registers and registers to
+``dec_o``, ``err_o`` and ``raw_o`` on the lane, and ``x_i``, ``ov_i``,
+``td_i``, ``hyp_i``, ``dec_o``, ``err_o``, ``td_o`` and ``map_o`` on the
+tile. The table goes to ``build/views/readback/table.txt``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 74
+   :widths: 16 84
 
-   * - Edge
-     - Layer
-     - Pins, in order
-   * - South
-     - M5
-     - ``eq_i``: the eight bits of symbol k lie under tile k/4, each at the
-       x of the tile pin that it feeds, so symbol 0 is at the west end and
-       symbol 47 at the east end.
-   * - North
-     - M5
-     - ``dec_o`` (two bits of symbol k) and ``err_o`` (bit k) above tile
-       k/4, each at the x of the tile pin that drives it.
-   * - West
-     - M4
-     - ``raw_i[0]`` to ``raw_i[335]``, then ``ring_i[0]`` to
-       ``ring_i[47]``, from south to north, evenly spread between the port
-       strips.
-   * - East
-     - M4
-     - ``raw_o`` and ``ring_o`` in the same order, every output bit at the
-       height of its input bit, so that neighbours join by straight wires.
-   * - South, mid-array
-     - M5
-     - From west to east across the 32 um region between tiles 5 and 6:
-       ``scan_in[0]`` to ``scan_in[15]``, ``rst_n``, ``ring_clk``, ``clk``,
-       ``ring_rst_n``, ``scan_en``, ``scan_out[0]`` to ``scan_out[15]``.
-       ``clk`` is the middle pin.
-   * - Over the die
-     - M9
-     - ``VDD`` and ``VSS`` straps, 1.6 um wide, each net repeating every
-       21.6 um.
+   * - Session
+     - Design and constraints
+   * - signoff
+     - The routed database with its SPEF and the committed SDC.
+   * - delivered
+     - The same database with the written SDC of that corner.
+   * - database
+     - The same database with the boundary constraints: the written SDC's
+       clocks, drivers, loads, derates and port exceptions, with every
+       budget moved from its reference register to the ``clk`` pin by the
+       clock arrival measured there.
+   * - view
+     - The view's LEF and Liberty under a wrapper that instantiates the
+       block, with the same boundary constraints. The LEF must match the
+       routed die, have a power and a ground pin, block every layer that
+       the routed layout uses, and have exactly the Liberty cell's pins.
 
-The tile's present abstract (38.0 x 91.5 um, sized at N_TAIL = 15) gives
-an outline of 600.2 x 104.0 um. At N_TAIL = 19 it comes to about
-600 x 115 um. Both are estimates, because the outline is still open and may
-become narrower and taller (see the specification's floorplan).
+The readback fails when a view is missing or empty, a session fails, a
+report cannot be read, the view differs from the database by more than
+5 ps, or the delivered SDC differs from the committed one by more than
+5 ps. It also fails when the lane's GDS has a top cell other than
+``dfe_lane``, or lacks the tile layout or the SRAM cell. The views' arcs are
+tables over transition and load, so interpolation leaves a few ps between a
+view and its database, while a view of the wrong corner moves the slacks by
+tens to hundreds of ps. A tolerance of 5 ps keeps the two apart and stays
+below the 8 ps hold uncertainty.
+
+The ring ports, the scan ports and the shift mode are not part of the
+readback. A tile layout inside the lane's GDS that differs from the tile's
+own GDS is reported as a warning only.
 
 Clocks
 ------
 
-``clk`` enters at the middle of the region's south edge, and the lane's own
-tree balances the twelve tiles against the top's flops for at most 100 ps
-of skew inside the lane. The chip's tree should treat the lane's ``clk`` pin
-as a sink with the insertion delay given in the lane's Liberty view.
-``ring_clk`` is asynchronous to ``clk``. Neither clock is divided or
-generated inside the lane, and no port uses a divided clock.
+.. list-table::
+   :header-rows: 1
 
-When the chip is timed with the lane's constraints, keep these rules:
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty, setup and hold (ps)
+   * - ``clk``
+     - functional
+     - 903.3 ps (1.107 GHz)
+     - 27, 8
+   * - ``ring_clk``
+     - functional
+     - 4 ns (250 MHz)
+     - 120, 8
+   * - ``clk`` and ``ring_clk``
+     - scan shift
+     - 10 ns (100 MHz)
+     - as in the functional mode
 
-- ``clk`` at 903.3 ps with 27 ps setup and 8 ps hold uncertainty, and
-  ``ring_clk`` at 4 ns with 120 ps and 8 ps, in the functional mode.
-- The crossings between the two clocks are bounded to one ``clk`` period
-  (``set_max_delay -ignore_clock_latency``) with no hold check. Do not
-  replace these bounds by asynchronous clock groups, which would drop them.
-- ``rst_n`` and ``ring_rst_n`` reach only their synchronizers. Their paths
-  are bounded to one period of their own clock with no hold check.
-- ``scan_en`` is held at 0 by case analysis in the functional mode.
-- The boundary loop is reported as its own path group, ``boundary_loop``.
-- In the shift mode both clocks run at 100 MHz and ``scan_en`` is 1.
+Both clock pins sit in the middle of the top region's south edge, with
+``clk`` as the middle pin. ``ring_clk`` is asynchronous to ``clk``. Neither
+clock is divided or generated inside the lane, and no port uses a divided
+clock. The lane's own tree drives the twelve tile clock pins and the top's
+flops, so the chip's tree should treat the lane's ``clk`` pin as one sink
+with the insertion delay of the lane's Liberty view
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``). The
+lane's views of its final layout (run L5) give 406.8 ps to the earliest
+and 475.7 ps to the latest register at SS, and 218.6 to 264.0 ps at FF,
+for a 10 ps transition at the pin (``ring_clk``: 178.5 to 186.3 ps at SS,
+98.4 to 104.0 ps at FF).
 
-Port timing
------------
+A chip flow that times the lane's netlist with the tile's views sees each
+tile's own insertion from its ``clk`` pin to its earliest and latest
+register. The table gives the rising edge from the tile's views of its
+final layout (run R7). The views tabulate it over the transition at
+the pin (indices 0, 5, 10, 20, 40, 80, 160 and 319.6 ps), and in the lane's
+final layout (run L5) the top delivers 20 to 40 ps at SS and 12 to
+20 ps at FF, so we give the two indices nearest to that.
 
-Budgets count from the mean clock arrival at the lane's port registers, so
-the lane's insertion delay does not enter them. The chip's side of each path
-may use the part given here, at SS with 5% OCV. The lane meets hold with
-0 ps outside (every minimum delay is 0), so the chip's side of a path must
-never be faster than that.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Transition index (ps)
+     - Earliest register (ps)
+     - Latest register (ps)
+   * - SS
+     - 20
+     - 255.89
+     - 289.12
+   * - SS
+     - 40
+     - 263.73
+     - 296.96
+   * - FF
+     - 10
+     - 135.25
+     - 157.13
+   * - FF
+     - 20
+     - 138.41
+     - 160.28
+
+When the chip is timed with the lane's constraints, the crossings between
+the two clocks are bounded to one ``clk`` period
+(``set_max_delay -ignore_clock_latency``) with no hold check. They must not
+be replaced by asynchronous clock groups, which would drop the bounds. The
+boundary loop is reported as its own path group, ``boundary_loop``.
+
+In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz, and in
+functional operation ``scan_en`` must be held at 0. The 16 chains are
+stitched after placement, so their lengths belong to the final layouts
+(runs R7 and L5). During shift the SRAM's enable is held off,
+so its contents are not tested by the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock
+   * - 0 to 11, one through each tile
+     - 2,035 each
+     - ``clk``
+   * - 12 to 14, the top
+     - 842 each
+     - ``clk``
+   * - 15, the ring node and its synchronizers
+     - 128
+     - ``ring_clk``
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - Two-flop synchronizer, then a stretch of 34 cycles and a registered
+       fan-out tree
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Two-flop synchronizer
+
+Both resets are active low. Each synchronizer clears at once when its pin
+falls and releases in step with its own clock, so a pulse of any width is
+taken, the two may be released at any time and in either order, and a
+reset of one domain leaves the other running. Each reset port reaches only
+its own synchronizer, and the constraints bound that path to one period of
+its clock with no hold check.
+
+Counting the first ``clk`` edge with ``rst_n`` high as edge 1, the ``clk``
+domain leaves reset as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - The synchronizer releases.
+   * - 36
+     - The stretch ends.
+   * - 37, 38
+     - The tree's root, then its leaves, follow.
+   * - 39
+     - Every unit's own reset register releases.
+   * - 40
+     - The first word is taken (E\ :sub:`0`).
+
+While the ``clk`` domain is in reset, ``eq_i`` and ``raw_i`` are ignored.
+``dec_o``, ``err_o`` and ``raw_o`` go to 0 at the fifth ``clk`` edge after
+``rst_n`` falls, so ``clk`` must run for the outputs to clear. The ring
+node answers every request for this lane with an error response. A
+request that was crossing is aborted and gets its error response in a later
+empty slot, while flits for other lanes pass as usual. The ring side sees the lane out of reset two ``ring_clk`` edges after
+the tree's leaves rise. After the release the first ten outputs are 0, ``raw_o``
+gives 0 until its two stages refill, and the histogram clears itself at
+E\ :sub:`0` to E\ :sub:`255`, answering accesses to its counters with busy
+meanwhile.
+
+From the first ``ring_clk`` edge after ``ring_rst_n`` falls, ``ring_o`` is 0
+and ``ring_i`` is ignored. A ring reset of one lane therefore cuts the
+chain for every lane behind it, and flits passing through that lane are
+lost. A request that was crossing to ``clk`` is cancelled. A write that was
+already applied stays applied but is not answered. After the release the
+node answers busy until the ``clk`` side has confirmed that its handshake is
+idle (a few ring cycles). The datapath, adaptation and the histogram carry
+on through a ring reset.
+
+Port budgets
+------------
+
+Each budget is the part of the usable period (876.3 ps for ``clk``, 3,880 ps
+for ``ring_clk``) that the neighbour may take outside the lane. Every
+minimum is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Direction
+     - Edge
      - Clock
-     - Chip's part of the cycle (ps)
+     - Outside (ps)
+     - Left inside (ps)
    * - ``eq_i``
+     - in
+     - south
      - ``clk``
-     - 320 before the lane's registers take it
+     - 320
+     - 556
    * - ``dec_o``, ``err_o``
+     - out
+     - north
      - ``clk``
-     - 360 after the lane's registers launch it
-   * - ``raw_i``, ``raw_o``
+     - 360
+     - 516
+   * - ``raw_i``
+     - in
+     - west
      - ``clk``
-     - 495 at each end
-   * - ``ring_i``, ``ring_o``
+     - 495
+     - 381
+   * - ``raw_o``
+     - out
+     - east
+     - ``clk``
+     - 495
+     - 381
+   * - ``ring_i``
+     - in
+     - west
      - ``ring_clk``
-     - 2,000 at each end
+     - 2,000
+     - 1,880
+   * - ``ring_o``
+     - out
+     - east
+     - ``ring_clk``
+     - 2,000
+     - 1,880
 
-Between two lanes on the ring the chip's wire may take what the two lanes
-leave of the 3,880 ps usable period, which their Liberty views give. The
-lane's own part at each end is expected well under 1 ns (estimate).
+Budgets count from the mean clock arrival at the lane's own registers,
+which is how sign-off defines them. Sign-off times the lane with every tile
+as its view, so that mean covers the top's registers and not the tiles'.
+The lane's insertion delay thus cancels out of every budget. For an input,
+the neighbour's data must reach the lane's pin at most the budget after
+that mean arrival, and must not change before it. For an output, the
+neighbour's path from the lane's pin to its register may take the budget,
+with no hold requirement beyond the pin. Every input was timed with a
+``BUFx2_ASAP7_75t_R`` driving it and every output with a 5 fF load. Each
+data port has its own buffer, placed in the lane's port strip next to its
+pin.
 
-Every input was timed with a BUFx2_ASAP7_75t_R driving it, and every output
-with a 5 fF load. Each data port has its own BUFx4 buffer in the lane's
-6 um port strip, next to its pin.
+A view has no register for a budget to refer to. Against the lane's view
+the budgets must be counted from the ``clk`` pin plus the clock arrival at
+the reference register that the written SDC names, and the readback writes
+that arrival at each corner into
+``build/views/readback/dfe_lane_database_<corner>.log``. Sign-off credits
+the common clock path between the launching register and the reference
+register on output ports. Against a view that credit is gone, so the output
+slacks read lower than in sign-off.
 
-Reset sequencing
-----------------
-
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Both are active low, asserted asynchronously and released through
-synchronizers inside the lane, so they may be released at any time and in
-either order, and a pulse of any width is taken. A reset of one domain
-leaves the other running.
-
-After ``rst_n`` is released the lane takes its first word at the 40th
-``clk`` edge, and the first ten outputs are 0. The histogram clears itself
-over the next 256 cycles and answers its counters busy meanwhile. While the
-``clk`` domain is in reset the lane's ring node answers every request for
-this lane with ``error``, so the host can retry until a request is taken.
-
-While ``ring_rst_n`` is low the lane's ring node sends empty slots and
-ignores ``ring_i``, which cuts the ring for every lane behind it. Flits in
-flight through the lane at that moment are lost. The ring domains of all
-lanes should therefore be reset together at power-up, and later only with no
-request in flight. After a ring reset a node answers busy for a few ring
-cycles.
+The chip must apply its 5% OCV derate to the lane instance's arcs, as to
+any other cell (``set_timing_derate -cell_delay``). The views'
+clock-to-output and clock insertion arcs are nominal, while their setup and
+hold arcs already contain the lane's own 5% derates, so no ``-cell_check``
+derate should be added on top.
 
 Register ring
 -------------
 
-The host drives ``ring_i`` of the first lane, each lane's ``ring_o`` drives
-the next lane's ``ring_i``, and the last lane's ``ring_o`` returns to the
-host. A request carries the number of lanes it must still pass in its hop
-field, so the first lane is hop 0 and the eighth hop 7. The 3-bit field
-allows at most eight lanes in one chain, which is the module's eight. A
-request whose hop count exceeds the chain comes back to the host with hop
-reduced, untaken.
+The lanes of the module form one chain on ``ring_clk``. The host drives
+``ring_i`` of the first lane, each lane's ``ring_o`` drives ``ring_i`` of
+the lane east of it, and the last lane's ``ring_o`` returns to the host.
+Every ``ring_o`` bit lies at the height of its ``ring_i`` bit, so abutted
+lanes join by straight wires. The flit format and the node's behaviour are
+given in :doc:`interface`.
 
-Every lane registers its output, so a flit takes one ``ring_clk`` cycle
-per lane, eight cycles round the chain. In the testbench, which drives one
-lane directly, an access is answered within 31 ``clk`` cycles of being sent
-(``tests/README.rst``). A full round trip on an eight-lane chain is therefore
-about 14 ring cycles, or 56 ns (estimate). Each lane serves one request at a
-time and answers a second one busy, but requests for different lanes may be
-in flight together.
+A request's hop field counts the nodes it must still pass. A node forwards
+a request with hop above 0 after decrementing it, and takes a request with
+hop 0 or answers it in the same slot. The first lane of the chain is
+therefore hop 0 and the eighth hop 7, and the 3-bit field reaches the
+module's eight lanes. A request whose hop exceeds the chain returns to the
+host untaken. Responses pass later nodes unchanged, and a node sends its
+own response in the next empty slot. Each node registers its output, so a
+flit takes one ``ring_clk`` cycle through each lane. Each lane serves one
+request at a time and answers a second one busy, but requests for
+different lanes may be in flight together.
+
+Between two lanes the chip's wire may take what is left of the 3,880 ps
+usable period after the ``ring_o`` clock-to-output of one lane and the
+``ring_i`` setup of the next, as their views give them, and after any
+difference in ``ring_clk`` arrival between the two.
+
+Raw-sample bus
+--------------
+
+The calibration engine east of the lane takes the 336-bit raw ADC word (48
+samples of 7 bits) on ``clk`` through the lane. It enters on ``raw_i`` at the
+west edge and passes two flop stages in the top region to ``raw_o`` at the
+east edge. ``raw_o`` shows in the cycle after E\ :sub:`c+1` the value that
+``raw_i`` had at E\ :sub:`c`, so the latency is exactly two ``clk``
+cycles. Every ``raw_o`` bit lies at the height of its ``raw_i`` bit.
+
+The bus runs whether the lane is on or off, and only a ``clk`` reset stops
+it, with ``raw_o`` at 0. The engine's side of the path gets the 495 ps
+budget above, and so does the driver of ``raw_i`` on the west. The testbench checks ``raw_o`` against ``raw_i`` two edges
+earlier in every run and measured ``bench_raw_latency_cycles`` = 2 in the
+tile sign-off (run R7), whose bench runs the whole lane. The lane's
+limits require exactly 2.
 
 Power
 -----
 
-The lane's supply pins are its M9 straps, with M8 straps below them and via
-stacks down to the tiles' M5 straps. The lane's static IR budget is 3% per
-rail from its M9 pins to any cell, split as 1.5% for the top and 1.5% for
-each tile because the two drops add. The chip's own drop down to the lane's
-M9 pins is not part of it and must be budgeted by the chip. The histogram
-SRAM is counted as 2.5 mW (estimate). No power figure for the whole lane
-exists yet.
+The lane's supply pins are its M9 straps over the whole die, 2 um wide,
+with ``VDD`` and ``VSS`` in turn and each net repeating every 6 um. M8
+straps lie below them, with via stacks down to the tiles' M5 straps, which
+are the tiles' supply pins. Sign-off feeds the grid from a staggered array
+of bumps on M9, given in ``signoff/dfe_lane.toml`` (``[power]``).
 
-What the chip provides
-----------------------
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` at 1.107 GHz and ``ring_clk`` at 250 MHz at the pins in the
-  region's south edge, each meeting the uncertainties above.
-- The equalizer word on ``eq_i`` from below the lane, symbol by symbol under
-  its own tile, within the 320 ps budget.
-- Loads on ``dec_o`` and ``err_o`` north of the lane, and on ``raw_o`` at
-  the east edge for the background calibration engine, within their
-  budgets and 5 fF each.
-- The ring connections to the neighbouring lanes or the host.
-- ``rst_n`` and ``ring_rst_n`` as above.
-- Scan shift at 100 MHz on both clocks with ``scan_en`` at 1, and
-  ``scan_en`` at 0 in functional operation. There are 16 chains: chains 0
-  to 11 run through tiles 0 to 11, chains 12 to 14 through the top's
-  ``clk`` flops and chain 15 through its ``ring_clk`` flops. Their lengths
-  are known once they are stitched after placement. During shift the
-  histogram SRAM is disabled, so its contents are not tested by the chains.
-- Supply on M9 with the chip's share of the drop kept outside the lane's
-  3%.
+   * - Rail
+     - Bump columns, x (um)
+     - Bump rows, y (um)
+   * - ``VDD``
+     - 12 + 42k, k = 0 to 11 (12 to 474)
+     - 10.5, 52.5, 94.5
+   * - ``VSS``
+     - 33 + 42k, k = 0 to 11 (33 to 495)
+     - 31.5, 73.5, 115.5
+
+Rows are 21 um apart with the two rails in turn, so the nearest bumps are
+30 um apart and both rails have a column within 12 um of the end tiles'
+middles. Each bump has a 16 um pad inside the die over the nearest M9
+strap of its rail and feeds that strap at three points 6 um apart. The
+analysis takes every bump as an ideal source, so the lane's figures hold
+only with the supply brought in at these points. The chip's own drop down
+to them is outside the lane's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - Tile, each of twelve
+     - 7.378
+     - Tile sign-off (run R7)
+   * - SRAM
+     - 2.5
+     - Estimate, set in the lane's limits
+   * - Lane, all parts
+     - 111.6 mW (with the SRAM estimate)
+     - Lane sign-off (run L5)
+
+Sign-off takes power at the typical corner with the activity of the
+testbench's workload run, which is simulated without cell delays, so glitch
+power is left out. The lane's static IR drop may be 3% per rail from its M9
+pins to any cell. A tile's cells see the top's drop to the tile pins plus
+the tile's own drop, so the two levels share the 3% as 1.0% for the tile
+and 2.0% for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - Tile (run R7)
+     - 0.20%
+     - 0.20%
+     - 1.0%
+   * - Top, to the tile pins (run L5)
+     - 0.82%
+     - 1.03% (at the SRAM)
+     - 2.0%
+
+Added, the lane uses at most 1.23% of its 3% on the worse rail (1.03% at the top and 0.20% in a tile).
+
+Histogram SRAM
+--------------
+
+The histogram is one ``fakeram7_256x32`` (single port, 8.36 x 42 um) at the
+north end of the top region against tile 6. The PDK gives it a typical view
+only (0.7 V, 25 C), which the lane's flow and sign-off read at every
+corner. The constraints therefore derate its timing by 10% each way
+(``set_timing_derate`` 0.90 early and 1.10 late on the macro). Its power is
+taken as 2.5 mW for the lane's power and IR drop. Every figure that rests on
+the macro is an estimate: the timing of paths to and from it, the lane's
+power and the lane's IR drop. The PDK has no layout of it either, so its
+cell in the lane's GDS is empty. The SRAM has no reset and is cleared by the
+sweep after every ``clk`` reset, and it is not on a scan chain.
+
+.. include:: pin_order_section.rst
