@@ -155,6 +155,50 @@ deck's count. The commit is the one whose files made the run.
      - 21,784 (top)
      - 2,826 (top)
      - 7c2f883
+   * - R6
+     - tile, chains by clock branch, 0.408 um M5 pins
+     - GDS
+     - +19.7 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 13,078 (with taps)
+     -
+     - 45828ed
+   * - R7
+     - tile, hold margin 6 ps
+     - GDS, whole sign-off (PASS)
+     - +19.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,077 (with taps)
+     - 2,039
+     - 593cab2
+   * - L4
+     - lane on R7's views, six-row tile stacks
+     - GDS
+     - +24.5 (flow); +12.5 flat
+     - 0 (flow); 0 flat
+     - +7.4 flat
+     - 2 edges, 1 track each
+     - 0
+     - 20,716 (top)
+     -
+     - 593cab2
+   * - L5
+     - lane, power recovery on the global routes
+     - GDS, whole sign-off (PASS)
+     - +27.9 (top); +12.5 flat
+     - 0
+     - +7.7 (top); +7.4 flat
+     - 3 edges, 1 track each
+     - 0
+     - 20,573 (top)
+     - 2,781 (top)
+     - d9b0247
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
@@ -169,6 +213,9 @@ Records
 - :doc:`tile_signoff` took the tile to GDS and its first sign-off.
 - :doc:`lane_signoff` took the lane to GDS and its whole sign-off.
 - :doc:`make_signoff` is the first ``make signoff`` from a clean checkout.
+- :doc:`closure` takes every class of the first pass to its cause (R6 to
+  L5), and its last section holds the closing ``make signoff`` and ``make
+  views`` from a clean checkout.
 
-Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R5) and
-``lane_placed.png`` (L2), ``lane_final.png`` (L3).
+Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
+``lane_placed.png`` (L2), ``lane_final.png`` (L5).
