@@ -163,7 +163,7 @@ deck's count. The commit is the one whose files made the run.
      -
      - 0
      - 0
-     - 13,078 (with taps)
+     -
      -
      - 45828ed
    * - R7
