@@ -356,7 +356,30 @@ that arrival at each corner into
 ``build/views/readback/dfe_lane_database_<corner>.log``. Sign-off credits
 the common clock path between the launching register and the reference
 register on output ports. Against a view that credit is gone, so the output
-slacks read lower than in sign-off.
+slacks read lower than in sign-off. The readback of run L5 gives the
+worst slack of each output group at SS both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Sign-off (ps)
+     - Against the view, from ``clk`` (ps)
+   * - ``dec_o``
+     - +146.2
+     - +131.9
+   * - ``err_o``
+     - +134.2
+     - +123.9
+   * - ``raw_o``
+     - +30.5
+     - -13.1
+
+The ``raw_o`` registers are clocked late in the lane's tree, and the 5%
+derate on the 430 ps of tree between the ``clk`` pin and them is what sign-off
+credits back. A chip flow that times the lane by its view without crediting
+the common clock path inside it should therefore allow ``raw_o`` 452 ps
+outside the lane, not 495 ps, or time the lane's netlist with its SPEF.
 
 The chip must apply its 5% OCV derate to the lane instance's arcs, as to
 any other cell (``set_timing_derate -cell_delay``). The views'
