@@ -199,6 +199,17 @@ deck's count. The commit is the one whose files made the run.
      - 20,573 (top)
      - 2,781 (top)
      - d9b0247
+   * - M2
+     - both levels, ``make signoff`` from a clean checkout
+     - GDS, both whole sign-offs (PASS), own checks
+     - as R7 and L5
+     - 0
+     - as R7 and L5
+     - 3 edges, 1 track each
+     - 0
+     - as R7 and L5
+     - as R7 and L5
+     - 5a92591
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of

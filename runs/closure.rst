@@ -130,8 +130,10 @@ M5 supply pins. With 0.12 um pins, the stub from that point to the nearest
 M8 crossing and its stack took about 6 mV, and the VDD bump columns ended
 20 um short of tile 11. The tile's M5 straps, which are its pins, are now
 0.408 um wide, the widest on the track grid under the deck's 0.48 um limit.
-The bump array moved by 10.5 um so that both rails have a column within
-12 um of the end tiles' middles. The tile stacks went from eight rows of
+The top already joins every tile strap at each of the 21 M8 straps of its
+rail over the tile's height; with the wider pin the current spreads from
+the middle to more of them. The bump array moved by 10.5 um so that both
+rails have a column within 12 um of the end tiles' middles. The tile stacks went from eight rows of
 cuts to six for the global route (below); the drop had room for it.
 
 .. list-table::
@@ -244,14 +246,100 @@ Smaller findings
   Shift mode keeps the functional figures, and ``scan_en`` is budgeted in
   func mode only.
 - Global route. L3 went to detailed routing with 10 gcell edges over the
-  router's adjusted capacity, each by one track. They sit where the tiles'
-  via stacks shut M6 out of a band at every M8 strap, next to the mid-array
-  region's west edge, and in the north port strip. In trials six-row
-  stacks took the count from 5 to 2 (L4 has 2). A full second route after the repairs
-  and changes to the capacity reserve were tried and made it no better (3
-  to 22). **L5 still starts detailed routing with 3 such edges**, each of
-  one track, all with free tracks by the router's own count, and detailed
-  routing ends with no violation. This item is not closed.
+  router's adjusted capacity, each by one track. The tiles' via stacks shut
+  M6 out of a band 0.5 um tall at every M8 strap, so over a tile a gcell on
+  such a band keeps 1 or 2 tracks. The logic in the north of the region
+  is fed from repeaters in the channels west of
+  tile 5, and its wires run straight east at their sinks' height, so three
+  of them in one band put an edge one over at tile 5's east edge. In L5
+  the three edges sit instead in the north port strip between x = 269 and
+  338 um, where wires from the region run east. Six-row stacks took the
+  count from 5 to 2 in trials (L4 has 2). Three other attempts did not
+  clear it: a full second route after the repairs (3 to 22 edges), no
+  capacity reserve over the tiles (no change), and reconnecting the
+  offending nets for three incremental rip-up rounds (the same routes came
+  back). **L5 still starts detailed routing with 3 such edges**, each one
+  track over and all with free tracks by the router's own count, and
+  detailed routing ends with no violation. This item is not closed.
 - ``doc/integration.rst`` is brought up to date with the views, clocks,
   budgets, power and pin orders.
 - The closing sign-off runs from committed files only (:doc:`make_signoff`).
+
+Closing run from a clean checkout
+---------------------------------
+
+``make signoff`` and then ``make views views-readback view-correlation``
+ran on a fresh clone with an empty HOME, 8 threads and an empty ``build/``
+(the clone had no lock folder beside it, so ``lock`` is not applicable
+there; the whole runs R7 and L5 compared the lock and passed it).
+
+The first attempt, on commit 410a09b, built both levels to the same
+figures as R7 and L5 and passed every check of ours, but the sign-off
+command could not start one of the lane's mutant benches::
+
+   ERROR mutants      0 of 1 items passed, 211 s
+           error run: the bench did not start: prlimit: failed to execute .../mutants/bench0/test=adapt.sh: Text file busy
+   SIGNOFF FAIL dfe_lane (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The script had just been written by the command itself, and the same draw
+passed in L5 and in the tile's run of that attempt, so the whole run was
+repeated on a new clone of commit 5a92591. Its log:
+
+It took 22 minutes 41 seconds for ``make signoff`` and 39 seconds for the
+views, their readback and the view comparison. Lines from its log::
+
+   PASS  slack        30 of 30 items passed, 53 s
+   PASS  drc          3 of 3 items passed, 204 s
+   PASS  mutants      2 of 2 items passed, 312 s
+   PASS  ir           2 of 2 items passed, 386 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  slack        39 of 39 items passed, 81 s
+   PASS  ir           2 of 2 items passed, 348 s
+   PASS  mutants      2 of 2 items passed, 644 s
+   PASS  drc          3 of 3 items passed, 753 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dfe_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat func  ss  setup WNS 12.5 TNS 0.0  hold WNS 17.7 TNS 0.0  boundary_loop setup 149.7 hold 297.1 ps  (extracted parasitics, propagated clocks)  ok
+   flat func  ff  setup WNS 173.1 TNS 0.0  hold WNS 7.4 TNS 0.0  boundary_loop setup 512.1 hold 141.3 ps  (extracted parasitics, propagated clocks)  ok
+   flat shift ss  setup WNS 607.7 TNS 0.0  hold WNS 17.7 TNS 0.0  boundary_loop setup 9246.4 hold 297.1 ps  (extracted parasitics, propagated clocks)  ok
+   flat shift ff  setup WNS 762.5 TNS 0.0  hold WNS 7.4 TNS 0.0  boundary_loop setup 9608.8 hold 141.3 ps  (extracted parasitics, propagated clocks)  ok
+   clock skew ss: 26951 registers of clk (12 tiles, 2531 in the top), skew 52.6 ps, limit 100  ok
+   clock skew ff: 26951 registers of clk (12 tiles, 2531 in the top), skew 37.8 ps, limit 100  ok
+   slvt dfe_tile   7.3% of 13077 cells (SLVT 958, LVT 4262, RVT 7857), at most 32%  ok
+   slvt dfe_lane  27.3% of 20573 cells (SLVT 5620, LVT 3338, RVT 11615), at most 32%  ok
+   ok   outline, 3.5:1 to 4.5:1        506.736 x 126.090 um, 4.02:1, about 4:1
+   ok   plain channels                 10 plain channels 9.936 to 9.936 um, at most 12
+   ok   tile utilization               59.8% of the core (1966.7 of 3291.6 um2: scan netlist 1936.5, taps 30.3), target 58 +- 5
+   ok   tile pin sides                 0 of 173 pins off their side
+   ok   lane pin sides                 0 of 1333 pins off their side
+   ok   lane pin order                 1333 of 1333 pins as in pins.csv, 0 off, 0 not in the layout, 0 not in the table
+   ok   lane pin order document        doc/pin_order_section.rst as written from flow/dfe_lane/pins.csv
+   scan_in to scan_out: 2035 flops, the pattern leaves after exactly 2035 shifts
+   chain 15: 128 flops, the pattern leaves after exactly 128 shifts
+   938 clk and 212 ring_clk cycles checked, 11 requests answered (3 refused), 0 unknown samples
+   views readback: PASS (0 problems)
+   ok   view correlation: largest difference 0.8 ps, tolerance 5.0 ps
+
+The figures equal those of R7 and L5: the flow repeats exactly at a pinned
+thread count, and ``record`` compared every main figure with
+``signoff.csv``. The readback's lane rows, worst slack in ps (sign-off
+session, then the database and the view with the budgets counted from the
+``clk`` pin)::
+
+   dfe_lane  ss     eq_i[*]      setup     52.7      52.7     52.7     52.8      0.1  ok
+   dfe_lane  ss     dec_o[*]     setup    146.2     146.2    132.6    131.9     -0.7  ok
+   dfe_lane  ss     raw_o[*]     setup     30.5      30.5    -12.7    -13.1     -0.4  ok
+   dfe_lane  ff     eq_i[*]      hold      26.4      26.4     26.4     26.0     -0.3  ok
+
+The readback was seen to fail once with the FF Liberty copied over the SS
+one (on the working build)::
+
+   FAIL dfe_lane ss raw_o[*] setup: FAIL view
+   views readback: FAIL (10 problems)
+
+``raw_o`` against the view reads -13.1 ps at SS where sign-off reads
++30.5 ps; the integration notes give the cause and the allowance a chip
+flow needs.
