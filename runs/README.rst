@@ -229,4 +229,6 @@ Records
   views`` from a clean checkout.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
-``lane_placed.png`` (L2), ``lane_final.png`` (L5).
+``lane_placed.png`` (L2), ``lane_final.png`` (L5), each written by the
+flow's picture script of its level. ``lane_small.png`` is ``lane_final.png``
+scaled to 1,000 pixels wide (``convert -resize 1000x``) for the README.
