@@ -19,9 +19,9 @@ add_pdn_connect -grid top -layers {M2 M5}
 
 # M8 and M9 straps
 # The analysis of static drop draws each tile's whole current at its middle
-# height, on its six M5 pins of 0.12 um, and the M5 stubs and via stacks
-# there took most of the drop. So a VSS and a VDD strap straddle the tiles'
-# middle, 0.73 um off it. The deck allows at most 2 um of M8 or M9 width,
+# height, on its M5 pins, and the M5 stubs and via stacks there take much of
+# the drop. So a VSS and a VDD strap straddle the tiles' middle, 0.73 um off
+# it. The deck allows at most 2 um of M8 or M9 width,
 # so M9 takes straps of 2 um a wide-metal spacing apart.
 set middle [ord::dbu_to_microns [expr {$lane::tile_y + $lane::tile_height / 2}]]
 set m8_offset [expr {fmod($middle - 0.73, 5.4)}]
@@ -40,9 +40,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Each tile's M5 straps are its supply pins, and they are joined to the M8
 # straps by via stacks at every crossing. A stack is six rows of cuts tall:
 # its M6 shuts the top's horizontal wires out of that height over the
-# whole tile, and with eight rows a few gcells of M6 at the tiles' northern
-# crossings stayed over capacity. The drop has room for it (1.02% of the
-# 2.0% with eight rows).
+# whole tile, and with eight rows more gcells of M6 next to the mid-array
+# region were over capacity after global routing. The drop has room for it
+# (1.02% of the 2.0% with eight rows, 1.03% with six).
 define_pdn_grid -name tile -macro -cells dfe_tile -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
