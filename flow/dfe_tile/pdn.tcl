@@ -19,6 +19,7 @@ add_pdn_connect -grid tile -layers {M1 M2}
 # A rail runs at most 2.7 um to a strap of its net. The straps are the
 # tile's supply pins, and the top joins each with a via stack at every M8
 # crossing. 0.408 um is the widest strap on the track grid below the
-# deck's 0.48 um limit on M5, and its stacks take several columns of cuts.
+# deck's 0.48 um limit on M5; the lane's static drop draws each tile's
+# current at its middle, and a wide strap carries it to more crossings.
 add_pdn_stripe -grid tile -layer M5 -width 0.408 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid tile -layers {M2 M5}
