@@ -171,6 +171,11 @@ $(TILE_CHECK): $(TILE_PLACED) scripts/check_layout.tcl $(TILE_FLOW)/config.mk
 	grep -v '^\[INFO' $@.log > $@
 	cat $@
 
+# Cores that each sign-off run may use. Without a bound the command ran as
+# many benches at once as the machine has cores, and twice in three runs it
+# could not start one of its own mutant scripts ("Text file busy").
+SIGNOFF_JOBS ?= 8
+
 # Landing check
 # Function at both levels (the tile is tested where it stands, in the lane),
 # the tile through placement with its equivalence to the RTL, the lane
@@ -185,16 +190,16 @@ ci ci-layout ci-early ci-checks: export TILE_VIEW_STAGE := place
 ci: ci-function ci-layout ci-early ci-checks
 
 ci-function:
-	signoff run signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/tile_function
-	signoff run signoff/dfe_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/lane_function
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/tile_function
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/lane_function
 
 ci-layout:
 	$(MAKE) ci-tile equiv-tile check-tile abstract-tile
 	$(MAKE) place-lane check-lane
 
 ci-early: ci-layout
-	signoff run signoff/dfe_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile_early
-	signoff run signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile_early
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
 
 # The project's own checks that need no routing, on the placed levels
 ci-checks: ci-layout
@@ -213,8 +218,8 @@ $(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
 signoff:
 	status=0; \
 	$(MAKE) final-tile abstract-tile || exit 1; \
-	signoff run signoff/dfe_tile.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile.toml || status=1; \
 	$(MAKE) final-lane || exit 1; \
-	signoff run signoff/dfe_lane.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
