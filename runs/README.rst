@@ -210,6 +210,18 @@ deck's count. The commit is the one whose files made the run.
      - as R7 and L5
      - as R7 and L5
      - 5a92591
+   * - M3
+     - both levels, ``make signoff`` from a clean checkout, sign-off runs
+       on 8 cores
+     - GDS, both whole sign-offs (PASS), own checks
+     - as R7 and L5
+     - 0
+     - as R7 and L5
+     - 3 edges, 1 track each
+     - 0
+     - as R7 and L5
+     - as R7 and L5
+     - 87a1700
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of

@@ -283,9 +283,15 @@ command could not start one of the lane's mutant benches::
 
 The script had just been written by the command itself, and the same draw
 passed in L5 and in the tile's run of that attempt, so the whole run was
-repeated on a new clone of commit 5a92591. Its log:
+repeated on a new clone of commit 5a92591 (M2), which passed. A third run,
+on commit c37036b after comment-only changes to the two grid scripts, hit
+the same fault in the lane's mutants. ``make`` now bounds every sign-off
+run to 8 cores (``SIGNOFF_JOBS``), as the whole runs R7 and L5 were, and
+the run on commit 87a1700 (M3) passed: ``make signoff`` took 36 minutes
+37 seconds and the views 52 seconds, with the same result lines as M2 and
+the lane's DRC and mutants at 1,367 s and 1,330 s.
 
-It took 22 minutes 41 seconds for ``make signoff`` and 39 seconds for the
+M2 took 22 minutes 41 seconds for ``make signoff`` and 39 seconds for the
 views, their readback and the view comparison. Lines from its log::
 
    PASS  slack        30 of 30 items passed, 53 s
