@@ -103,6 +103,13 @@ set lane::tile_y $lane::strip_y
 set lane::die_width [expr {[lindex $lane::tile_x end] + $lane::tile_width + $lane::strip_x}]
 set lane::die_height [expr {$lane::tile_y + $lane::tile_height + $lane::strip_y}]
 
+# Global routing grid
+# The global router divides this lane into square gcells of 0.57 um from the
+# die's origin (the grid that it writes into 5_1_grt.odb). The M8 straps are
+# laid out on it (pdn.tcl), and recover.tcl stops the flow if the router's
+# grid is another.
+set lane::gcell [lane::microns 0.57]
+
 # Mid-array region between tiles 5 and 6
 set lane::region_west [expr {[lindex $lane::tile_x 5] + $lane::tile_width}]
 set lane::region_east [lindex $lane::tile_x 6]

@@ -20,12 +20,27 @@ add_pdn_connect -grid top -layers {M2 M5}
 # M8 and M9 straps
 # The analysis of static drop draws each tile's whole current at its middle
 # height, on its M5 pins, and the M5 stubs and via stacks there take much of
-# the drop. So a VSS and a VDD strap straddle the tiles' middle, 0.73 um off
-# it. The deck allows at most 2 um of M8 or M9 width,
-# so M9 takes straps of 2 um a wide-metal spacing apart.
+# the drop. So a VSS and a VDD strap straddle the tiles' middle. The deck
+# allows at most 2 um of M8 or M9 width, so M9 takes straps of 2 um a
+# wide-metal spacing apart.
+#
+# Over a tile the top routes its horizontal wires on M6 alone, and every
+# via stack from a tile's M5 pin to an M8 strap puts a 0.444 um M6 pad in
+# their way. With a pitch of 5.4 um the pads fell anywhere within the global
+# router's gcells, and a gcell that a pad mostly covered kept one to three
+# M6 tracks, which its 10% reserve then cut by a whole track. Ten of the
+# eleven edges left over capacity in four global routes of one placement were
+# such gcells, at tile 5's last pin next to the mid-array region
+# (runs/closure.rst). The straps now stand on
+# the gcell grid: ten gcells a pitch, the VDD strap three gcells above the
+# VSS one, and each strap's centre in the middle of a gcell. A pad then
+# shuts one gcell row at its own column and leaves its neighbours whole.
+set gcell [ord::dbu_to_microns $lane::gcell]
 set middle [ord::dbu_to_microns [expr {$lane::tile_y + $lane::tile_height / 2}]]
-set m8_offset [expr {fmod($middle - 0.73, 5.4)}]
-add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.5 -pitch 5.4 -offset $m8_offset
+set vss_center [expr {(floor(($middle - 1.5 * $gcell) / $gcell) + 0.5) * $gcell}]
+set m8_offset [expr {fmod($vss_center, 10 * $gcell)}]
+add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing [expr {3 * $gcell - 0.96}] -pitch [expr {10 * $gcell}] \
+    -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
 
 # The via arrays above M5 are spread to the cut pitches that the V6 and V8

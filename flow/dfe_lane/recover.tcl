@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] gcell_check.tcl]
+
 # Power recovery on the global routes
 # Repair after the tree sized the whole top for slack and took it to 35%
 # SLVT, over the 32% limit. Spare slack beyond 5 ps goes back to slower,
