@@ -78,6 +78,7 @@ export CAP_MARGIN = 10
 # The overflow was still falling when the stock 30 rounds ended, in the
 # gcells over the tiles' edges that their via stacks cut.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/scan_enable.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/recover.tcl
 
 # Final views
