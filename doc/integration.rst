@@ -156,18 +156,18 @@ clock. The lane's own tree drives the twelve tile clock pins and the top's
 flops, so the chip's tree should treat the lane's ``clk`` pin as one sink
 with the insertion delay of the lane's Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``). The
-lane's views of its final layout (run L5) give 406.8 ps to the earliest
-and 475.7 ps to the latest register at SS, and 218.6 to 264.0 ps at FF,
-for a 10 ps transition at the pin (``ring_clk``: 178.5 to 186.3 ps at SS,
-98.4 to 104.0 ps at FF).
+lane's views of its final layout (run L7) give 402.5 ps to the earliest
+and 453.9 ps to the latest register at SS, and 218.6 to 256.0 ps at FF,
+for a 10 ps transition at the pin (``ring_clk``: 141.9 to 149.8 ps at SS,
+81.3 to 87.2 ps at FF).
 
 A chip flow that times the lane's netlist with the tile's views sees each
 tile's own insertion from its ``clk`` pin to its earliest and latest
 register. The table gives the rising edge from the tile's views of its
-final layout (run R7). The views tabulate it over the transition at
-the pin (indices 0, 5, 10, 20, 40, 80, 160 and 319.6 ps), and in the lane's
-final layout (run L5) the top delivers 20 to 40 ps at SS and 12 to
-20 ps at FF, so we give the two indices nearest to that.
+final layout (run R8). The views tabulate it over the transition at
+the pin (indices 0, 5, 10, 20, 40, 80, 160 and about 319 ps), and in the
+lane's final layout (run L7) the top delivers 26.6 to 34.1 ps at SS and
+14.0 to 17.3 ps at FF, so we give the two indices around that.
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +178,20 @@ final layout (run L5) the top delivers 20 to 40 ps at SS and 12 to
      - Latest register (ps)
    * - SS
      - 20
-     - 255.89
-     - 289.12
+     - 270.69
+     - 300.51
    * - SS
      - 40
-     - 263.73
-     - 296.96
+     - 278.36
+     - 308.17
    * - FF
      - 10
-     - 135.25
-     - 157.13
+     - 142.39
+     - 163.29
    * - FF
      - 20
-     - 138.41
-     - 160.28
+     - 145.45
+     - 166.35
 
 When the chip is timed with the lane's constraints, the crossings between
 the two clocks are bounded to one ``clk`` period
@@ -202,7 +202,7 @@ boundary loop is reported as its own path group, ``boundary_loop``.
 In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz, and in
 functional operation ``scan_en`` must be held at 0. The 16 chains are
 stitched after placement, so their lengths belong to the final layouts
-(runs R7 and L5). During shift the SRAM's enable is held off,
+(runs R8 and L7). During shift the SRAM's enable is held off,
 so its contents are not tested by the chains.
 
 .. list-table::
@@ -356,7 +356,7 @@ that arrival at each corner into
 ``build/views/readback/dfe_lane_database_<corner>.log``. Sign-off credits
 the common clock path between the launching register and the reference
 register on output ports. Against a view that credit is gone, so the output
-slacks read lower than in sign-off. The readback of run L5 gives the
+slacks read lower than in sign-off. The readback of run L7 gives the
 worst slack of each output group at SS both ways:
 
 .. list-table::
@@ -366,20 +366,21 @@ worst slack of each output group at SS both ways:
      - Sign-off (ps)
      - Against the view, from ``clk`` (ps)
    * - ``dec_o``
-     - +146.2
-     - +131.9
+     - +177.2
+     - +161.1
    * - ``err_o``
-     - +134.2
-     - +123.9
+     - +173.4
+     - +164.7
    * - ``raw_o``
-     - +30.5
-     - -13.1
+     - +24.1
+     - -8.7
 
-The ``raw_o`` registers are clocked late in the lane's tree, and the 5%
-derate on the 430 ps of tree between the ``clk`` pin and them is what sign-off
-credits back. A chip flow that times the lane by its view without crediting
-the common clock path inside it should therefore allow ``raw_o`` 452 ps
-outside the lane, not 495 ps, or time the lane's netlist with its SPEF.
+The difference is the common clock path between the ``raw_o`` registers
+and the reference register: sign-off credits back the derates on the tree
+that the two share, and a view cannot. A chip flow that times the lane by
+its view without that credit should therefore allow ``raw_o`` 462 ps
+outside the lane, not 495 ps (32.8 ps less, run L7), or time the lane's
+netlist with its SPEF.
 
 The chip must apply its 5% OCV derate to the lane instance's arcs, as to
 any other cell (``set_timing_derate -cell_delay``). The views'
@@ -427,7 +428,7 @@ The bus runs whether the lane is on or off, and only a ``clk`` reset stops
 it, with ``raw_o`` at 0. The engine's side of the path gets the 495 ps
 budget above, and so does the driver of ``raw_i`` on the west. The testbench checks ``raw_o`` against ``raw_i`` two edges
 earlier in every run and measured ``bench_raw_latency_cycles`` = 2 in the
-tile sign-off (run R7), whose bench runs the whole lane. The lane's
+tile sign-off (run R8), whose bench runs the whole lane. The lane's
 limits require exactly 2.
 
 Power
@@ -467,14 +468,14 @@ to them is outside the lane's budget.
      - Power (mW)
      - Source
    * - Tile, each of twelve
-     - 7.378
-     - Tile sign-off (run R7)
+     - 7.265
+     - Tile sign-off (run R8)
    * - SRAM
      - 2.5
      - Estimate, set in the lane's limits
    * - Lane, all parts
-     - 111.6 mW (with the SRAM estimate)
-     - Lane sign-off (run L5)
+     - 109.6 mW (with the SRAM estimate)
+     - Lane sign-off (run L7)
 
 Sign-off takes power at the typical corner with the activity of the
 testbench's workload run, which is simulated without cell delays, so glitch
@@ -490,16 +491,16 @@ and 2.0% for the top.
      - ``VDD``
      - ``VSS``
      - Limit
-   * - Tile (run R7)
-     - 0.20%
-     - 0.20%
+   * - Tile (run R8)
+     - 0.23%
+     - 0.19%
      - 1.0%
-   * - Top, to the tile pins (run L5)
-     - 0.82%
-     - 1.03% (at the SRAM)
+   * - Top, to the tile pins (run L7)
+     - 0.86%
+     - 1.17% (at the SRAM)
      - 2.0%
 
-Added, the lane uses at most 1.23% of its 3% on the worse rail (1.03% at the top and 0.20% in a tile).
+Added, the lane uses at most 1.36% of its 3% on the worse rail (1.17% at the top and 0.19% in a tile).
 
 Histogram SRAM
 --------------

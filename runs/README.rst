@@ -222,6 +222,44 @@ deck's count. The commit is the one whose files made the run.
      - as R7 and L5
      - as R7 and L5
      - 87a1700
+   * - R8
+     - tile, rebuilt on a new machine from unchanged files
+     - GDS, whole sign-off (PASS)
+     - +29.1
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,983 (with taps)
+     - 2,031.7
+     - 3fcb858
+   * - L6
+     - lane on R8's views, M8 straps on the gcell grid
+     - GDS, whole sign-off (FAIL: electrical, record)
+     - +29.7 (top)
+     - 0
+     - +8.6 (top)
+     - 0 edges
+     - 0
+     - 20,928 (top)
+     - 2,785.6 (top)
+     - 3fcb858
+   * - L7
+     - lane, scan-enable tree held from global routing on
+     - GDS, whole sign-off (PASS)
+     - +29.2 (top); +21.1 flat
+     - 0
+     - +9.3 (top); +7.4 flat
+     - 0 edges
+     - 0
+     - 21,059 (top)
+     - 2,790.2 (top)
+     - 36fea5c
+
+R8 repeats R7's files on a new machine with the same tool versions: its
+synthesis gave 11,827 cells where R7's had 11,895, and the layout follows
+from there. The overflow column from L6 on counts the edges over the
+router's adjusted capacity at the start of detailed routing.
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
@@ -237,10 +275,10 @@ Records
 - :doc:`lane_signoff` took the lane to GDS and its whole sign-off.
 - :doc:`make_signoff` is the first ``make signoff`` from a clean checkout.
 - :doc:`closure` takes every class of the first pass to its cause (R6 to
-  L5), and its last section holds the closing ``make signoff`` and ``make
-  views`` from a clean checkout.
+  L7), and its last section holds the closing ``make signoff`` and ``make
+  views`` runs from a clean checkout.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
-``lane_placed.png`` (L2), ``lane_final.png`` (L5), each written by the
+``lane_placed.png`` (L2), ``lane_final.png`` (L7), each written by the
 flow's picture script of its level. ``lane_small.png`` is ``lane_final.png``
 scaled to 1,000 pixels wide (``convert -resize 1000x``) for the README.

@@ -5,7 +5,10 @@ The first full pass (runs R5 and L3, commit 476a87c) left the lane open on
 static IR drop, flat timing failing at SS and the tile's utilization out of
 its band. This record takes each class to its cause. The tile runs R6 and
 R7 and the lane runs L4 and L5 are in the runs table; the closing run from
-a clean checkout is in :doc:`make_signoff`.
+a clean checkout is in :doc:`make_signoff`. The global route's last overflow
+was removed later, with the tile R8 and the lane runs L6 and L7 built on a
+new machine (section Global route at the start of detailed routing); the
+closing runs from a clean checkout are in the last section.
 
 Flat timing and the tile's views
 --------------------------------
@@ -159,9 +162,14 @@ cuts to six for the global route (below); the drop had room for it.
      - six-row stacks, power recovery, final tile power
      - 0.82% (tile 11)
      - 1.03% (SRAM)
+   * - L7
+     - M8 straps on the gcell grid (5.7 um pitch)
+     - 0.86% (tile 11)
+     - 1.17% (SRAM)
 
 The tile's own drop is 0.20% on each rail (R7, limit 1.0%), so no cell sees
-more than 1.23% against the lane's 3% per rail. The scratch
+more than 1.23% against the lane's 3% per rail; with R8 (0.23% and 0.19%)
+and L7 it is 1.36%. The scratch
 runs used a copy of the configuration with the tile's power given by hand,
 because the lane takes it from the tile's own sign-off only once that
 passes on the same layout.
@@ -246,24 +254,108 @@ Smaller findings
   Shift mode keeps the functional figures, and ``scan_en`` is budgeted in
   func mode only.
 - Global route. L3 went to detailed routing with 10 gcell edges over the
-  router's adjusted capacity, each by one track. The tiles' via stacks shut
-  M6 out of a band 0.5 um tall at every M8 strap, so over a tile a gcell on
-  such a band keeps 1 or 2 tracks. The logic in the north of the region
-  is fed from repeaters in the channels west of
-  tile 5, and its wires run straight east at their sinks' height, so three
-  of them in one band put an edge one over at tile 5's east edge. In L5
-  the three edges sit instead in the north port strip between x = 269 and
-  338 um, where wires from the region run east. Six-row stacks took the
-  count from 5 to 2 in trials (L4 has 2). Three other attempts did not
-  clear it: a full second route after the repairs (3 to 22 edges), no
-  capacity reserve over the tiles (no change), and reconnecting the
-  offending nets for three incremental rip-up rounds (the same routes came
-  back). **L5 still starts detailed routing with 3 such edges**, each one
-  track over and all with free tracks by the router's own count, and
-  detailed routing ends with no violation. This item is not closed.
+  router's adjusted capacity, each by one track, and L5 with 3. The next
+  section takes this to its cause; L7 starts detailed routing with none.
 - ``doc/integration.rst`` is brought up to date with the views, clocks,
   budgets, power and pin orders.
 - The closing sign-off runs from committed files only (:doc:`make_signoff`).
+
+Global route at the start of detailed routing
+---------------------------------------------
+
+On a new machine the lane was rebuilt from commit 5c379f3 (the files of
+L5). Its global route went to detailed routing with 2 gcell edges one track
+over the router's adjusted capacity, each a gcell of capacity 2 holding 3
+wires at (234.8 to 236.0, 116.3 to 116.9) um: over tile 5's last VSS pin,
+next to the mid-array region. Three other route seeds of the same placement
+(``set_global_routing_random -seed`` 11, 12 and 13) left 4, 2 and 3 edges,
+and ten of those eleven edges were gcells of capacity 2 over the same
+column of tile 5.
+
+The cause is where the tiles' via stacks fall on the router's grid. Over a
+tile the top has only M6 for horizontal wires. Each stack from a tile's M5
+pin up to an M8 strap carries an M6 pad 0.444 um tall, and the pads of one
+strap line up across the tile at every pin of its rail. The router's gcells
+are 0.57 um square (its grid in ``5_1_grt.odb``), and with the M8 straps at a
+5.4 um pitch the pads fell anywhere within them. A gcell that a pad mostly
+covered kept one to three M6 tracks at the pad's column, and the 10% reserve
+on M6 then took a whole track of them: a 3-track edge counts 2. Sinks in the
+north of the region draw their wires along their own height, and where that
+height was such a row, the third wire overflowed at the tile's last pin.
+
+Tried on the same netlist, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Edges over at detailed routing
+     - Kept
+   * - Stacks of 2, 3 or 4 cut rows in place of 6
+     - 2, 1 and 3 (the pad's M6 stays 0.444 um tall; only the cuts change)
+     - no
+   * - Raw-sample first stage 4 um further into the region
+     - 3: the same two edges and one more
+     - no
+   * - No reserve on M6 and M7 anywhere
+     - 0, but the router's routability check then rates the tightest area
+       at 115% of what detailed routing fills with ease, against 108%
+     - no: it hides the rounding instead of removing it
+   * - No reserve over the tiles, 10% elsewhere (per-area reserve)
+     - the router counted 1,473 edges over the per-area reserve, which its
+       routing did not follow
+     - no
+   * - M8 straps on the gcell grid (below)
+     - 0
+     - yes
+
+The straps now repeat every ten gcells (5.7 um), the VDD strap three gcells
+above the VSS one (spacing 0.75 um), and each strap's centre sits in the
+middle of a gcell row (``flow/dfe_lane/pdn.tcl``). A pad then shuts the one
+row at its own column and leaves the rows beside it whole, so no gcell keeps
+a few tracks for the reserve to round away. The pair still straddles the
+tiles' middle height for the static drop. ``flow/dfe_lane/gcell_check.tcl``
+runs after global routing and stops the flow if the router's gcells are not
+0.57 um from the origin or if an M8 strap over the tiles is off a row
+centre; on the L5 layout it fails with 42 of 42 straps off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcell edges over the adjusted capacity
+     - 5.4 um straps (5c379f3)
+     - Straps on the gcells (L7)
+   * - First global route
+     - 3
+     - 0
+   * - After slew repair, after timing repair
+     - 3, 2
+     - 1, 0
+   * - At the start of detailed routing
+     - 2
+     - 0
+   * - At the start of detailed routing, route seeds 11, 12 and 13
+     - 4, 2, 3
+     - 0, 0, 0 (on 3fcb858)
+
+In L7 the one edge after slew repair (capacity 7, over tile 9 at y = 114 um,
+not a pad row) is gone after the next incremental route. Detailed routing
+ends with no violation. The strap move cost the top's VSS grid at the SRAM
+0.14 points of drop (1.03% to 1.17%, L5 to L7); VDD went from 0.82% to
+0.86%.
+
+The first whole sign-off on the new grid (L6, commit 3fcb858) failed on
+``electrical``: one BUFx2 drove 37 scan-enable pins at 0.3235 ns against the
+0.32 ns limit at SS. It was a BUFx8 after the clock tree (``4_cts.odb``) and
+a BUFx2 after the global-route stage, whose timing repair sees no path
+through the scan-enable tree (``scan_en`` is held at 0 in the flow's
+constraints) and sized it down to just inside the limit, without the 10%
+slew margin of the other repairs. ``flow/dfe_lane/scan_enable.tcl`` now marks
+the tree's 356 buffers and inverters ``dont_touch`` from global routing on,
+and the buffer stays a BUFx8. A ``repair_design`` pass after the power
+recovery was tried first: it left 0.327 ns on the same pins and broke setup
+on ``raw_i`` paths (-120.7 ps). L6 also failed ``record``, since its wire
+length had moved by 4.5% from the recorded L5; L7 renewed the record.
 
 Closing run from a clean checkout
 ---------------------------------
