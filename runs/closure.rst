@@ -269,8 +269,8 @@ over the router's adjusted capacity, each a gcell of capacity 2 holding 3
 wires at (234.8 to 236.0, 116.3 to 116.9) um: over tile 5's last VSS pin,
 next to the mid-array region. Three other route seeds of the same placement
 (``set_global_routing_random -seed`` 11, 12 and 13) left 4, 2 and 3 edges,
-and ten of those eleven edges were gcells of capacity 2 over the same
-column of tile 5.
+and ten of those eleven edges were gcells of capacity 2 over tile 5's last
+two supply pins.
 
 The cause is where the tiles' via stacks fall on the router's grid. Over a
 tile the top has only M6 for horizontal wires. Each stack from a tile's M5

@@ -30,7 +30,7 @@ add_pdn_connect -grid top -layers {M2 M5}
 # router's gcells, and a gcell that a pad mostly covered kept one to three
 # M6 tracks, which its 10% reserve then cut by a whole track. Ten of the
 # eleven edges left over capacity in four global routes of one placement were
-# such gcells, at tile 5's last pin next to the mid-array region
+# such gcells, at tile 5's last two pins next to the mid-array region
 # (runs/closure.rst). The straps now stand on
 # the gcell grid: ten gcells a pitch, the VDD strap three gcells above the
 # VSS one, and each strap's centre in the middle of a gcell. A pad then
