@@ -77,8 +77,11 @@ $(LANE_BUILD)/inputs/final: FORCE
 # Lane synthesis
 # The tiles stay instances, timed by the tile's slow view. The reset
 # synchronizers assert asynchronously, so their flops with a clear are
-# allowed here.
-$(LANE_NETLIST): SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+# allowed here. The list is private to the lane's netlist: make passes a
+# target's own variables on to its prerequisites, and a build that reached
+# the tile through the lane synthesized the tile with this list (11,827
+# cells against 11,895, run R8).
+$(LANE_NETLIST): private SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 $(LANE_NETLIST): $(LANE_BUILD)/inputs/synth $(TILE_LIB_SS)
 	$(call synthesize,dfe_lane,$(addprefix $(PROJECT)/,$(LANE_RTL)),$(PROJECT)/$(LANE_SDC),$(LANE_SYNTH),$(TILE_LIB_SS) $(LANE_RAM_LIB),dfe_tile)
 
