@@ -53,7 +53,8 @@ LANE_FLOORPLAN_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl floorp
 LANE_PLACE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk geometry.tcl place.tcl post_place.tcl \
                      repair.tcl settings.tcl) flow/common/scan.tcl
 LANE_CTS_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk lane.mk cts.tcl post_cts.tcl) $(LANE_SDC) tools/tools.mk
-LANE_ROUTE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk recover.tcl gcell_check.tcl geometry.tcl scan_enable.tcl)
+LANE_ROUTE_INPUTS := $(addprefix $(LANE_FLOW)/,config.mk recover.tcl vt_swap.tcl gcell_check.tcl geometry.tcl \
+                     scan_enable.tcl)
 LANE_FINAL_INPUTS := $(LANE_FLOW)/config.mk
 
 $(LANE_BUILD)/inputs/synth: FORCE

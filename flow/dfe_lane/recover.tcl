@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] gcell_check.tcl]
 # stops at its power report with two corners loaded, so it is left off.
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin 5 -match_cell_footprint -verbose
+source [file join [file dirname [info script]] vt_swap.tcl]
 detailed_placement
 global_route -end_incremental
 write_guides $::env(RESULTS_DIR)/route.guide
