@@ -73,9 +73,9 @@ it (S), each with the case that fails and how the design answers it.
      - ``td_i`` is registered at the tile input (R3), and the reduction is
        split over R4 and R5. Word to decisions is 10 of 11 cycles.
      - Tile sign-off at SS: R4 +22.9 ps, R5 +27.0 ps, whole tile +30.9 ps
-       (``runs/tile_signoff.rst``); whole tile +19.1 ps in run R7 and
-       +29.1 ps in run R8. Flat lane timing at SS +12.5 ps in run L5 and
-       +21.1 ps in run L7 (``runs/closure.rst``)
+       (``runs/tile_signoff.rst``); whole tile +19.1 ps in runs R7 and
+       R9. Flat lane timing at SS +12.5 ps in runs L5 and L8
+       (``runs/closure.rst``)
    * - DR-7
      - The SRAM has no reset, so the first update reads X and a ring read
        returns X. A clear in one slot of four takes 1,024 cycles while
@@ -163,6 +163,6 @@ it (S), each with the case that fails and how the design answers it.
        between port registers, which the clock plan bounds.
      - After the tree the slowest ``raw_o`` path has +25.9 ps at SS, its
        register 4 ps after the mean arrival, so no early branch is needed
-       (``runs/lane_signoff.rst``). In run L7 the lane's setup slack at SS
-       is +29.2 ps with every port path included, and skew across the
-       hierarchy is 34.6 ps at SS (``runs/closure.rst``)
+       (``runs/lane_signoff.rst``). In run L8 the lane's setup slack at SS
+       is +23.6 ps with every port path included, and skew across the
+       hierarchy is 71.2 ps at SS (``runs/closure.rst``)

@@ -156,18 +156,19 @@ clock. The lane's own tree drives the twelve tile clock pins and the top's
 flops, so the chip's tree should treat the lane's ``clk`` pin as one sink
 with the insertion delay of the lane's Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``). The
-lane's views of its final layout (run L7) give 402.5 ps to the earliest
-and 453.9 ps to the latest register at SS, and 218.6 to 256.0 ps at FF,
-for a 10 ps transition at the pin (``ring_clk``: 141.9 to 149.8 ps at SS,
-81.3 to 87.2 ps at FF).
+lane's views of its final layout (run L8) give 350.4 ps to the earliest
+and 436.1 ps to the latest register at SS, and 193.4 to 246.5 ps at FF,
+for a 10 ps transition at the pin (``ring_clk``: 150.9 to 160.2 ps at SS,
+86.6 to 92.7 ps at FF).
 
 A chip flow that times the lane's netlist with the tile's views sees each
 tile's own insertion from its ``clk`` pin to its earliest and latest
 register. The table gives the rising edge from the tile's views of its
-final layout (run R8). The views tabulate it over the transition at
-the pin (indices 0, 5, 10, 20, 40, 80, 160 and about 319 ps), and in the
-lane's final layout (run L7) the top delivers 26.6 to 34.1 ps at SS and
-14.0 to 17.3 ps at FF, so we give the two indices around that.
+final layout (run R9, the netlist and layout of R7). The views tabulate it
+over the transition at the pin (indices 0, 5, 10, 20, 40, 80, 160 and about
+319 ps), and in the lane's final layout (run L8) the top delivers 20.2 to
+33.0 ps at SS and 11.4 to 17.1 ps at FF, so we give the two indices around
+that.
 
 .. list-table::
    :header-rows: 1
@@ -178,20 +179,20 @@ lane's final layout (run L7) the top delivers 26.6 to 34.1 ps at SS and
      - Latest register (ps)
    * - SS
      - 20
-     - 270.69
-     - 300.51
+     - 255.89
+     - 289.12
    * - SS
      - 40
-     - 278.36
-     - 308.17
+     - 263.73
+     - 296.96
    * - FF
      - 10
-     - 142.39
-     - 163.29
+     - 135.25
+     - 157.13
    * - FF
      - 20
-     - 145.45
-     - 166.35
+     - 138.41
+     - 160.28
 
 When the chip is timed with the lane's constraints, the crossings between
 the two clocks are bounded to one ``clk`` period
@@ -202,7 +203,7 @@ boundary loop is reported as its own path group, ``boundary_loop``.
 In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz, and in
 functional operation ``scan_en`` must be held at 0. The 16 chains are
 stitched after placement, so their lengths belong to the final layouts
-(runs R8 and L7). During shift the SRAM's enable is held off,
+(runs R9 and L8). During shift the SRAM's enable is held off,
 so its contents are not tested by the chains.
 
 .. list-table::
@@ -356,7 +357,7 @@ that arrival at each corner into
 ``build/views/readback/dfe_lane_database_<corner>.log``. Sign-off credits
 the common clock path between the launching register and the reference
 register on output ports. Against a view that credit is gone, so the output
-slacks read lower than in sign-off. The readback of run L7 gives the
+slacks read lower than in sign-off. The readback of run L8 gives the
 worst slack of each output group at SS both ways:
 
 .. list-table::
@@ -366,20 +367,20 @@ worst slack of each output group at SS both ways:
      - Sign-off (ps)
      - Against the view, from ``clk`` (ps)
    * - ``dec_o``
-     - +177.2
-     - +161.1
+     - +157.2
+     - +148.4
    * - ``err_o``
-     - +173.4
-     - +164.7
+     - +147.9
+     - +139.1
    * - ``raw_o``
-     - +24.1
-     - -8.7
+     - +18.4
+     - -11.4
 
 The difference is the common clock path between the ``raw_o`` registers
 and the reference register: sign-off credits back the derates on the tree
 that the two share, and a view cannot. A chip flow that times the lane by
-its view without that credit should therefore allow ``raw_o`` 462 ps
-outside the lane, not 495 ps (32.8 ps less, run L7), or time the lane's
+its view without that credit should therefore allow ``raw_o`` 465 ps
+outside the lane, not 495 ps (29.8 ps less, run L8), or time the lane's
 netlist with its SPEF.
 
 The chip must apply its 5% OCV derate to the lane instance's arcs, as to
@@ -428,7 +429,7 @@ The bus runs whether the lane is on or off, and only a ``clk`` reset stops
 it, with ``raw_o`` at 0. The engine's side of the path gets the 495 ps
 budget above, and so does the driver of ``raw_i`` on the west. The testbench checks ``raw_o`` against ``raw_i`` two edges
 earlier in every run and measured ``bench_raw_latency_cycles`` = 2 in the
-tile sign-off (run R8), whose bench runs the whole lane. The lane's
+tile sign-off (run R9), whose bench runs the whole lane. The lane's
 limits require exactly 2.
 
 Power
@@ -468,14 +469,14 @@ to them is outside the lane's budget.
      - Power (mW)
      - Source
    * - Tile, each of twelve
-     - 7.265
-     - Tile sign-off (run R8)
+     - 7.378
+     - Tile sign-off (run R9)
    * - SRAM
      - 2.5
      - Estimate, set in the lane's limits
    * - Lane, all parts
-     - 109.6 mW (with the SRAM estimate)
-     - Lane sign-off (run L7)
+     - 111.6 mW (with the SRAM estimate)
+     - Lane sign-off (run L8)
 
 Sign-off takes power at the typical corner with the activity of the
 testbench's workload run, which is simulated without cell delays, so glitch
@@ -491,16 +492,16 @@ and 2.0% for the top.
      - ``VDD``
      - ``VSS``
      - Limit
-   * - Tile (run R8)
-     - 0.23%
-     - 0.19%
+   * - Tile (run R9)
+     - 0.20%
+     - 0.20%
      - 1.0%
-   * - Top, to the tile pins (run L7)
-     - 0.86%
-     - 1.17% (at the SRAM)
+   * - Top, to the tile pins (run L8)
+     - 0.87%
+     - 1.18% (at the SRAM)
      - 2.0%
 
-Added, the lane uses at most 1.36% of its 3% on the worse rail (1.17% at the top and 0.19% in a tile).
+Added, the lane uses at most 1.38% of its 3% on the worse rail (1.18% at the top and 0.20% in a tile).
 
 Histogram SRAM
 --------------

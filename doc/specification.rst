@@ -807,10 +807,10 @@ outline that follows from it:
 
 Tile utilization is the density the core is sized at: the cell area of the
 scan netlist, tap and end cells included, over the core area, 58 +- 5%
-(``make layout-targets`` measures it on the floorplan database, 59.5% in
-run R8). The clock tree, hold buffers and setup repair come on top of it,
-and the final density is reported beside it (62.6% in run R8: tree 0.5,
-hold 0.8 and repair 1.9 points).
+(``make layout-targets`` measures it on the floorplan database, 59.8% in
+runs R7 and R9). The clock tree, hold buffers and setup repair come on top
+of it, and the final density is reported beside it (62.9% in runs R7 and
+R9: tree 0.7, hold 0.8 and repair 1.8 points).
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -223,7 +223,7 @@ deck's count. The commit is the one whose files made the run.
      - as R7 and L5
      - 87a1700
    * - R8
-     - tile, rebuilt on a new machine from unchanged files
+     - tile, unchanged files, synthesized with the lane's cell list
      - GDS, whole sign-off (PASS)
      - +29.1
      - 0
@@ -255,11 +255,49 @@ deck's count. The commit is the one whose files made the run.
      - 21,059 (top)
      - 2,790.2 (top)
      - 36fea5c
+   * - M4
+     - both levels, ``make signoff`` from a clean checkout, tile with its
+       own cell list again
+     - GDS, both whole sign-offs (tile PASS; lane FAIL: record), own checks
+       (SLVT 34.0% MISS)
+     - +19.1 (tile); +24.1 (top)
+     - 0
+     - +7.2 (tile); +8.1 (top)
+     - 0 edges
+     - 0
+     - 21,160 (top)
+     - 2,828.7 (top)
+     - 18d46d7
+   * - R9
+     - tile, whole sign-off on M4's build
+     - GDS, whole sign-off (PASS)
+     - +19.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,077 (with taps)
+     - 2,038.7
+     - e084c46
+   * - L8
+     - lane on M4's build, SLVT cells back to LVT by slack
+     - GDS, whole sign-off (PASS)
+     - +23.6 (top); +12.5 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 0 edges
+     - 0
+     - 21,160 (top)
+     - 2,828.7 (top)
+     - e084c46
 
-R8 repeats R7's files on a new machine with the same tool versions: its
-synthesis gave 11,827 cells where R7's had 11,895, and the layout follows
-from there. The overflow column from L6 on counts the edges over the
-router's adjusted capacity at the start of detailed routing.
+R8 has R7's files, but was built by ``make grt-lane`` on an empty build
+folder, which synthesized the tile with the lane's list of cells (a fault
+of the makefile, since mended; :doc:`closure`): 11,827 cells where R7 has
+11,895. L6 and L7 stand on R8's views. From M4 on the tile is R7's netlist
+again, and R9 gives R7's figures. The overflow column from L6 on counts
+the edges over the router's adjusted capacity at the start of detailed
+routing.
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
@@ -279,6 +317,6 @@ Records
   views`` runs from a clean checkout.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
-``lane_placed.png`` (L2), ``lane_final.png`` (L7), each written by the
+``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the
 flow's picture script of its level. ``lane_small.png`` is ``lane_final.png``
 scaled to 1,000 pixels wide (``convert -resize 1000x``) for the README.

@@ -163,13 +163,17 @@ cuts to six for the global route (below); the drop had room for it.
      - 0.82% (tile 11)
      - 1.03% (SRAM)
    * - L7
-     - M8 straps on the gcell grid (5.7 um pitch)
+     - M8 straps on the gcell grid (5.7 um pitch), R8's tile
      - 0.86% (tile 11)
      - 1.17% (SRAM)
+   * - L8
+     - M8 straps on the gcell grid, R7's tile (R9)
+     - 0.87% (tile 11)
+     - 1.18% (SRAM)
 
 The tile's own drop is 0.20% on each rail (R7, limit 1.0%), so no cell sees
-more than 1.23% against the lane's 3% per rail; with R8 (0.23% and 0.19%)
-and L7 it is 1.36%. The scratch
+more than 1.23% against the lane's 3% per rail; with R9 (0.20%) and L8 it
+is 1.38%. The scratch
 runs used a copy of the configuration with the tile's power given by hand,
 because the lane takes it from the tile's own sign-off only once that
 passes on the same layout.
@@ -245,7 +249,9 @@ With the tree balanced on the corrected views, repair after the tree sized
 the whole top for slack and took it to 35.4% SLVT (limit 32%). The router's
 recovery step on the global routes gives the slack beyond 5 ps back to
 slower cells of the same footprint (``flow/dfe_lane/recover.tcl``): 27.3%
-in L5, with the flow's final setup slack at +21.6 ps.
+in L5, with the flow's final setup slack at +21.6 ps. On the later grid that
+step gave nothing back, and a swap by slack now follows it (26.7% in L8;
+section Global route at the start of detailed routing).
 
 Smaller findings
 ----------------
@@ -263,8 +269,13 @@ Smaller findings
 Global route at the start of detailed routing
 ---------------------------------------------
 
-On a new machine the lane was rebuilt from commit 5c379f3 (the files of
-L5). Its global route went to detailed routing with 2 gcell edges one track
+The lane was rebuilt from commit 5c379f3 (the files of L5) on a new
+machine, by ``make grt-lane`` on an empty build folder. That build reached
+the tile through the lane's netlist and synthesized it with the lane's list
+of cells (a fault of the makefile, below), so the tile netlist differed from
+R7's: 11,827 cells against 11,895. The trials of this section, and the runs
+R8, L6 and L7, were made on that tile netlist. Its global route went to
+detailed routing with 2 gcell edges one track
 over the router's adjusted capacity, each a gcell of capacity 2 holding 3
 wires at (234.8 to 236.0, 116.3 to 116.9) um: over tile 5's last VSS pin,
 next to the mid-array region. Three other route seeds of the same placement
@@ -340,9 +351,14 @@ centre; on the L5 layout it fails with 42 of 42 straps off.
 
 In L7 the one edge after slew repair (capacity 7, over tile 9 at y = 114 um,
 not a pad row) is gone after the next incremental route. Detailed routing
-ends with no violation. The strap move cost the top's VSS grid at the SRAM
-0.14 points of drop (1.03% to 1.17%, L5 to L7); VDD went from 0.82% to
-0.86%.
+ends with no violation. On R7's tile netlist, built as ``make signoff``
+builds it (M4 and L8), the first global route ends with none, slew repair
+leaves 2 edges on the vertical layers at the region's west edge (x = 238.8
+and 241.1 um, capacities 16 and 28), and the next incremental route and the
+start of detailed routing have none; on the old straps the same tile
+netlist started detailed routing with 3 (L5, M3). The strap move cost the top's VSS grid at the SRAM
+0.14 points of drop (1.03% to 1.17%, L5 to L7; 1.18% in L8); VDD went
+from 0.82% to 0.86% (0.87% in L8).
 
 The first whole sign-off on the new grid (L6, commit 3fcb858) failed on
 ``electrical``: one BUFx2 drove 37 scan-enable pins at 0.3235 ns against the
@@ -356,6 +372,32 @@ and the buffer stays a BUFx8. A ``repair_design`` pass after the power
 recovery was tried first: it left 0.327 ns on the same pins and broke setup
 on ``raw_i`` paths (-120.7 ps). L6 also failed ``record``, since its wire
 length had moved by 4.5% from the recorded L5; L7 renewed the record.
+
+The first ``make signoff`` from a clean checkout after these changes (M4,
+commit 18d46d7) built the tile with its own list again, to R7's netlist
+and figures, and the lane on it. Both levels passed every sign-off check
+except the lane's ``record`` (power 111.77 mW and wire length 459,990 um
+against L7's 109.57 mW and 450,387 um), but our SLVT check read 34.0% at the
+top. The timing repair on the global routes had left +3.6 ps on a ``raw_o``
+path, under the power recovery's 5 ps margin, and the recovery took all its
+moves back (in L7 it started from +19.6 ps and resized 4,974 cells). Neither a recovery margin of 0 nor a repair aiming at
+10 ps moved it (34.0% and 34.3%). ``flow/dfe_lane/vt_swap.tcl`` now follows
+the recovery: each SLVT cell whose every path keeps over 40 ps takes the
+LVT cell of its footprint, largest slack first, timed again before each
+swap. On M4's netlist it swapped 1,539 of 2,360 candidates, for 26.7% SLVT
+and a sign-off setup slack of +23.6 ps (L8, whole sign-off PASS, with flat
+setup +12.5 ps and skew 71.2 ps at SS). A first version that swapped every
+candidate of over 60 ps at once read -40.1 ps at sign-off, on a counter's
+carry chain, and was dropped.
+
+The makefile's fault: the lane's netlist gets its own list of cells not to
+use (flops with an asynchronous clear are allowed for its reset
+synchronizers) as a target-specific variable, and make passes such a
+variable on to the target's prerequisites. The lane's netlist needs the
+tile's slow view, so a build that starts at the lane synthesizes the tile
+with the lane's list. ``make signoff`` builds the tile first and was never
+affected. The variable is now ``private``; ``make -n grt-lane`` on an empty
+build folder gave the tile the lane's list before and its own after.
 
 Closing run from a clean checkout
 ---------------------------------

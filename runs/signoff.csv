@@ -3,32 +3,32 @@ dfe_lane,bench_cycles,12129
 dfe_lane,bench_latency_cycles,10
 dfe_lane,bench_raw_latency_cycles,2
 dfe_lane,bench_symbols_per_cycle,48
-dfe_lane,cell_area_um2,2790.16
+dfe_lane,cell_area_um2,2828.72
 dfe_lane,core_area_um2,63894.3
 dfe_lane,die_area_um2,63894.3
 dfe_lane,excepted_endpoints,3530
 dfe_lane,exceptions,30
-dfe_lane,hold_slack_ns,0.009336
+dfe_lane,hold_slack_ns,0.008132
 dfe_lane,max_delays_ns,14.9033
 dfe_lane,period_ns,0.9033
-dfe_lane,power_mw,109.569
-dfe_lane,setup_slack_ns,0.029216
-dfe_lane,synth_cells,9369
+dfe_lane,power_mw,111.642
+dfe_lane,setup_slack_ns,0.023638
+dfe_lane,synth_cells,9415
 dfe_lane,timed_endpoints,14756
-dfe_lane,wire_length_um,450387
+dfe_lane,wire_length_um,460067
 dfe_tile,bench_cycles,12129
 dfe_tile,bench_latency_cycles,10
 dfe_tile,bench_raw_latency_cycles,2
 dfe_tile,bench_symbols_per_cycle,48
-dfe_tile,cell_area_um2,2031.69
+dfe_tile,cell_area_um2,2038.71
 dfe_tile,core_area_um2,3291.58
 dfe_tile,die_area_um2,3421.05
 dfe_tile,excepted_endpoints,0
 dfe_tile,exceptions,1
-dfe_tile,hold_slack_ns,0.007297
+dfe_tile,hold_slack_ns,0.007201
 dfe_tile,period_ns,0.9033
-dfe_tile,power_mw,7.26453
-dfe_tile,setup_slack_ns,0.02912
-dfe_tile,synth_cells,11827
+dfe_tile,power_mw,7.37775
+dfe_tile,setup_slack_ns,0.019128
+dfe_tile,synth_cells,11895
 dfe_tile,timed_endpoints,10420
-dfe_tile,wire_length_um,66765.7
+dfe_tile,wire_length_um,67389.9
