@@ -290,6 +290,17 @@ deck's count. The commit is the one whose files made the run.
      - 21,160 (top)
      - 2,828.7 (top)
      - e084c46
+   * - M5
+     - both levels, ``make signoff`` from a clean checkout
+     - GDS, both whole sign-offs (PASS), own checks
+     - as R9 and L8
+     - 0
+     - as R9 and L8
+     - 0 edges
+     - 0
+     - as R9 and L8
+     - as R9 and L8
+     - cec43dc
 
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault

@@ -483,3 +483,64 @@ one (on the working build)::
 ``raw_o`` against the view reads -13.1 ps at SS where sign-off reads
 +30.5 ps; the integration notes give the cause and the allowance a chip
 flow needs.
+
+Closing run of release 1.1
+--------------------------
+
+``make signoff`` and then ``make views views-readback view-correlation``
+ran on a fresh clone of commit cec43dc with an empty HOME, 8 threads and an
+empty ``build/`` (M5; no lock folder beside the clone, so ``lock`` is not
+applicable there; the whole run L7 compared the lock and passed it, and
+``signoff run --only lock`` on the working checkout of cec43dc passes at
+both levels). Both took 35 minutes 30 seconds together,
+and the make target ended with exit 0. The figures equal those of R9 and
+L8, and ``record`` compared them with ``signoff.csv``. Lines from its log::
+
+   PASS  slack        30 of 30 items passed, 62 s
+   PASS  drc          3 of 3 items passed, 456 s
+   PASS  ir           2 of 2 items passed, 542 s
+   PASS  mutants      2 of 2 items passed, 560 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  slack        39 of 39 items passed, 132 s
+   PASS  ir           2 of 2 items passed, 450 s
+   PASS  mutants      2 of 2 items passed, 1271 s
+   PASS  drc          3 of 3 items passed, 1317 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dfe_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat func  ss  setup WNS 12.5 TNS 0.0  hold WNS 17.7 TNS 0.0  boundary_loop setup 195.2 hold 288.7 ps  (extracted parasitics, propagated clocks)  ok
+   flat func  ff  setup WNS 164.2 TNS 0.0  hold WNS 7.4 TNS 0.0  boundary_loop setup 531.3 hold 139.9 ps  (extracted parasitics, propagated clocks)  ok
+   flat shift ss  setup WNS 501.4 TNS 0.0  hold WNS 17.7 TNS 0.0  boundary_loop setup 9291.9 hold 288.7 ps  (extracted parasitics, propagated clocks)  ok
+   flat shift ff  setup WNS 712.8 TNS 0.0  hold WNS 7.4 TNS 0.0  boundary_loop setup 9628.0 hold 139.9 ps  (extracted parasitics, propagated clocks)  ok
+   clock skew ss: 26951 registers of clk (12 tiles, 2531 in the top), skew 71.2 ps, limit 100  ok
+   clock skew ff: 26951 registers of clk (12 tiles, 2531 in the top), skew 45.4 ps, limit 100  ok
+   slvt dfe_tile   7.3% of 13077 cells (SLVT 958, LVT 4262, RVT 7857), at most 32%  ok
+   slvt dfe_lane  26.7% of 21160 cells (SLVT 5648, LVT 3970, RVT 11542), at most 32%  ok
+   ok   outline, 3.5:1 to 4.5:1        506.736 x 126.090 um, 4.02:1, about 4:1
+   ok   plain channels                 10 plain channels 9.936 to 9.936 um, at most 12
+   ok   tile utilization               59.8% of the core (1966.7 of 3291.6 um2: scan netlist 1936.5, taps 30.3), target 58 +- 5
+   ok   tile pin sides                 0 of 173 pins off their side
+   ok   lane pin sides                 0 of 1333 pins off their side
+   ok   lane pin order                 1333 of 1333 pins as in pins.csv, 0 off, 0 not in the layout, 0 not in the table
+   ok   lane pin order document        doc/pin_order_section.rst as written from flow/dfe_lane/pins.csv
+   chain 0: 2035 flops, the pattern leaves after exactly 2035 shifts
+   chain 15: 128 flops, the pattern leaves after exactly 128 shifts
+   938 clk and 212 ring_clk cycles checked, 11 requests answered (3 refused), 0 unknown samples
+   views readback: PASS (0 problems)
+   ok   view correlation: largest difference 0.8 ps, tolerance 5.0 ps
+
+Its lane's global route reports 2 edges over the adjusted capacity after
+slew repair and none after the next incremental route or at the start of
+detailed routing (the router's report lines are described in
+``tools/README.rst``). Our own lines from that stage::
+
+   M8 straps over the tiles centred on gcell rows of 0.57 um: 39
+   SLVT cells with over 40.0 ps of slack swapped to LVT: 1539 of 2360
+
+The readback's lane rows, worst slack in ps (sign-off session, then the
+database and the view with the budgets counted from the ``clk`` pin)::
+
+   dfe_lane  ss     eq_i[*]      setup     71.1      71.1     71.1     70.7     -0.4  ok
+   dfe_lane  ss     dec_o[*]     setup    157.2     157.2    148.6    148.4     -0.2  ok
+   dfe_lane  ss     raw_o[*]     setup     18.4      18.4    -11.3    -11.4     -0.1  ok
+   dfe_lane  ff     eq_i[*]      hold      17.5      17.5     17.5     17.3     -0.1  ok
