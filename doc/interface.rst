@@ -167,7 +167,7 @@ Lane on and off
 The lane is on after reset. When it is turned off, no word is taken and
 every pipeline stage holds its contents, so words in flight resume where
 they stopped. Only words that are taken count as words: the word counter,
-the adaptation windows and the histogram's fourth-word rule count taken
+the adaptation windows and the histogram's sampling interval count taken
 words. Turning the lane on and off is a timed command, so it happens at a
 known edge.
 
@@ -268,7 +268,8 @@ address return ``error``.
    * - 0x000
      - ``ID``
      - R
-     - ``0x4446_0000 | N_TAIL << 8 | 0x01``.
+     - ``0x4446_0000 | N_TAIL << 8 | 0x02``. Bits 7:0 are the revision:
+       0x02 for release 1.2, 0x01 for release 1.1.
    * - 0x001
      - ``STATUS``
      - R
@@ -330,6 +331,15 @@ address return ``error``.
      - ``HIST_SAMPLES``
      - R
      - Samples entered into the histogram since its last sweep.
+   * - 0x00C
+     - ``HIST_INTERVAL``
+     - RW
+     - Bits 3:0: k, 0 to 10. The histogram samples the taken words whose
+       number is a multiple of 4 * 2^k (every 4th to every 4,096th word;
+       see `Histogram`_). Values 11 to 15 are refused; bits 31:4 are
+       ignored on a write and read as 0. Reset value 0, reset with the
+       ``clk`` domain only. Release 1.1 has no such register: there 0x00C
+       is unmapped and the interval is always 4.
    * - 0x040 + i
      - ``SET_A[i]``
      - RW
@@ -444,10 +454,38 @@ Histogram
 
 One 256 x 32 SRAM holds 4 levels x 64 bins of 32-bit counters, at address
 level * 64 + bin. For the symbol chosen by ``SAMPLE``, in each taken word
-whose number n (counted from 0 since reset) is a multiple of 4, the lane
-enters its final decision d (level 0 to 3 for -3 to +3) and its error e
-(the error under the final hypothesis) into bin clamp(e, -32, 31) + 32.
-Counters saturate at 2^32 - 1.
+whose number n (counted from 0 since reset) is a multiple of 4 * 2^k, where
+k is ``HIST_INTERVAL``, the lane enters its final decision d (level 0 to 3
+for -3 to +3) and its error e (the error under the final hypothesis) into
+bin clamp(e, -32, 31) + 32. Counters saturate at 2^32 - 1. At k = 0 (the
+reset value) this is every fourth word, as in release 1.1: about 277
+million samples a second at 1.107 GHz, so the counter of the busiest bin
+can saturate after about 16 s. At k = 10 it is every 4,096th word, and the
+same counter lasts about 4.4 hours.
+
+Whether a word is sampled is decided when the word is taken, with the k in
+force at that edge, and the decision travels with the word to the output
+flops:
+
+- A write of ``HIST_INTERVAL`` takes effect at the edge at which it
+  executes, E\ :sub:`w`. The word taken at E\ :sub:`w` and all earlier
+  words, including the up to nine still in the pipeline, keep the old k;
+  words taken after E\ :sub:`w` use the new one. A host that needs a known
+  first word for a new k can turn the lane off with a timed command, write
+  ``HIST_INTERVAL`` and turn it on again.
+- A sample whose word was taken under the old k is entered, or skipped,
+  as the old k says, even when the write executes at the very edge at
+  which the sample is entered. A write never cancels, delays or adds a
+  sample of a word already taken.
+- The number n counts every taken word since reset, whatever k was, so
+  after a change the next sample is the next word whose number is a
+  multiple of the new 4 * 2^k; no count restarts at the write.
+- A sweep (after reset or for ``hist_clear``) neither reads nor changes k,
+  and a write of k during a sweep is accepted. Samples whose words reach
+  the output flops during the sweep are dropped, as for any k, and
+  sampling goes on with the next eligible word after it.
+- A ``clk`` reset sets k to 0, together with the word count, so the lane
+  after it behaves as release 1.1. A ring reset alone leaves k as it was.
 
 A sample is taken at the edge at which its word's decisions enter the
 output flops (E\ :sub:`n+9` with the lane on throughout). It is dropped

@@ -550,7 +550,8 @@ the current cycle.
      - out
      - 1
      - The word in the tiles' R10 registers entered them at the last edge
-       and its number is a multiple of 4.
+       and was taken as a sample: its number is a multiple of 4 * 2^k for
+       the k in force when it was taken.
    * - ``hist_sweep_start``
      - out
      - 1
@@ -650,11 +651,22 @@ Error histogram
 ---------------
 
 The histogram is one ``fakeram7_256x32`` (single port, 8.36 x 42 um) at
-address {level, bin}. For every taken word whose number is a multiple of 4
-the lane samples one symbol (``SAMPLE``) and increments the counter of its
-final decision and of bin clamp(e, -32, 31) + 32. Counters saturate at
-2^32 - 1. The symbol's position in its tile is taken with the word into R6,
-and the tile number travels alongside the word to R10.
+address {level, bin}. For every taken word whose number is a multiple of
+4 * 2^k, with k = ``HIST_INTERVAL`` (0 to 10, reset 0), the lane samples one
+symbol (``SAMPLE``) and increments the counter of its final decision and of
+bin clamp(e, -32, 31) + 32. Counters saturate at 2^32 - 1. The symbol's
+position in its tile is taken with the word into R6, and the tile number
+travels alongside the word to R10.
+
+Whether a word is sampled is decided as it is taken into R1: the control
+unit compares the low k + 2 bits of the word count (the word's number) with
+zero, using the k held at that edge, and a one-bit flag per word travels
+with the word through R1 to R9 (``sample_flags``). The flag of the word
+entering R10 raises ``mon_take``. A write of ``HIST_INTERVAL`` therefore
+acts on the words taken after the edge at which it executes, and never on
+a word in flight, and the word count is not restarted by it. The register
+is reset with the ``clk`` domain, so after a ``clk`` reset the histogram
+samples every fourth word as in release 1.1, and a ring reset leaves it.
 
 The SRAM port follows a four-cycle slot plan, counted from reset:
 
@@ -682,8 +694,8 @@ A sweep writes zero to all 256 words at 256 consecutive edges, taking every
 slot. It runs after reset (E\ :sub:`0` to E\ :sub:`255`), because the SRAM
 has no reset, and on every ``hist_clear``. Samples in flight are cancelled,
 no sample is taken, ring accesses are answered busy and ``HIST_SAMPLES``
-returns to 0. Sampling restarts with the next word whose number is a
-multiple of 4. In scan shift the SRAM's enable is held off, because the
+returns to 0. Sampling restarts with the next eligible word (number a
+multiple of 4 * 2^k). A sweep neither reads nor changes k. In scan shift the SRAM's enable is held off, because the
 macro is not on a chain.
 
 Register ring
@@ -917,6 +929,28 @@ The ceilings are twice the estimates because synthesis settings alone move
 the count by half. The tail-tap count moves the tile's size most, and 11 to
 19 taps are accepted, so 19 was taken as the value nearest the estimate.
 Throughput does not depend on it. We added no logic to reach a size.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the histogram's sampling interval programmable: register
+``HIST_INTERVAL`` (0x00C, k = 0 to 10, the interval 4 * 2^k taken words)
+and revision 0x02 in ``ID``. Nothing else changes, and the tiles, the SRAM,
+the pins, the power grid and the clock tree are those of release 1.1.
+Release 1.1 samples every fourth taken word, has 0x00C unmapped (a read or
+write returns ``error``) and reads revision 0x01 in ``ID``.
+
+The change is made as an engineering change order (ECO) on release 1.1's
+routed lane database, not by a new layout from the RTL. The frozen RTL,
+model, testbench and cases of release 1.1 stay in ``rtl/``, ``model/``,
+``tb/`` and ``tests/``; release 1.2's differences to them are the patch
+``eco/release_1_2.patch``, which the build applies to a copy under
+``build/``. The ECO brings in the fan-in cones of the changed registers from
+the synthesized 1.2 netlist, removes the gates left without load, keeps
+every other cell in place, places the new cells beside their logic and
+routes only the nets it touched. The new flops are scan flops in the chain
+of their clock branch. ``eco/README.rst`` gives the steps and
+``runs/eco.rst`` the record.
 
 Known risks
 -----------
