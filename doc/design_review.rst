@@ -1,8 +1,9 @@
 Design review
 =============
 
-Faults found in the plan before design work (DR) and on a second reading of
-it (S), each with the case that fails and how the design answers it.
+Faults found in the plan before design work (DR), on a second reading of
+it (S) and in the review of release 1.2's change before it was written (R12),
+each with the case that fails and how the design answers it.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,59 @@ it (S), each with the case that fails and how the design answers it.
        (``runs/lane_signoff.rst``). In run L8 the lane's setup slack at SS
        is +23.6 ps with every port path included, and skew across the
        hierarchy is 71.2 ps at SS (``runs/closure.rst``)
+   * - R12-1
+     - After reset the sweep runs E\ :sub:`0` to E\ :sub:`255` at k = 0, and
+       k = 10 is written at E\ :sub:`250`. Word 248 was taken under k = 0
+       and reaches the output flops after the sweep. The interface entered
+       it, while the specification said sampling restarts with the next
+       multiple of 4 * 2^k (word 4,096), so ``HIST_SAMPLES`` read 1 by one
+       document and 0 by the other until E\ :sub:`4105`.
+     - minor
+     - Both documents say a word is sampled when its flag was set as it was
+       taken, that up to three words taken under the old k can be entered
+       after a sweep that follows the write, and that a host wanting a
+       clean histogram lets nine words be taken before the ``hist_clear``.
+     - Bench run ``interval`` (changes written with words in flight, and
+       a write during a ``hist_clear`` sweep), model unit tests
+   * - R12-2
+     - The interface named the committed model as the bit-exact reference,
+       but it stays at release 1.1: it reads revision 0x01, refuses 0x00C
+       and decides sampling with n mod 4 at the output flops, which also
+       misjudges the nine words in flight after a change of k.
+     - serious
+     - The interface names release 1.2's reference as the model with
+       ``eco/release_1_2.patch`` applied. The patched model decides the
+       flag as a word is taken, with the k of that edge.
+     - Model unit tests for k = 0, 1 and 10 and words in flight; bench runs
+       ``interval`` and ``ring`` on the patched design
+   * - R12-3
+     - The integration notes give 842 flops for each of chains 12 to 14,
+       and the specification said the clock tree is that of release 1.1.
+       The new flops lengthen one chain and add sinks to the tree, so a
+       tester set up from the notes would mis-shift that chain.
+     - serious
+     - The integration notes give the chain lengths of both releases, from
+       the chain file that the ECO writes, and the specification says the
+       tree keeps its buffers with the new flops as added sinks.
+     - Scan shift check on the ECO layout (``make checks-eco``), which
+       reads the chain file of that layout
+   * - R12-4
+     - With the lane on at k = 0, 2^32 samples arrive after 15.5 s, and
+       the documents did not say what ``HIST_SAMPLES`` reads then. The RTL
+       and the model wrap to 0.
+     - minor
+     - The interface says ``HIST_SAMPLES`` counts modulo 2^32.
+     - None by simulation: the wrap takes 2^32 samples. The counter's
+       increment is covered by every ``HIST_SAMPLES`` read in runs
+       ``hist`` and ``interval``
+   * - R12-5
+     - A write of k crosses to ``clk`` and the ring reset falls after the
+       ``clk`` side has seen the request. The write can still execute with
+       no response, so "a ring reset alone leaves k" could not be checked.
+     - minor
+     - The interface says a write of k that was crossing when the ring
+       reset fell may or may not be applied, as for any register, and that
+       the host reads k back after a ring reset.
+     - Bench run ``interval`` (k kept over a ring reset with no write
+       crossing). The crossing case is not simulated, because its outcome
+       depends on the crossing latency, which the case generator refuses

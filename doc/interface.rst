@@ -10,7 +10,10 @@ reached over a daisy-chained register ring on ``ring_clk``.
 
 This page gives what is seen at the ports and registers. The arithmetic is
 defined in the specification (:doc:`specification`) and, to the bit, by the
-reference model ``model/dfe_model.py``.
+reference model. For release 1.2 that is ``model/dfe_model.py`` with the
+release patch ``eco/release_1_2.patch`` applied, which the build does in
+``build/dfe_lane_eco/source/``. The file as committed in ``model/`` is release
+1.1's.
 
 Ports
 -----
@@ -478,14 +481,23 @@ flops:
   which the sample is entered. A write never cancels, delays or adds a
   sample of a word already taken.
 - The number n counts every taken word since reset, whatever k was, so
-  after a change the next sample is the next word whose number is a
-  multiple of the new 4 * 2^k; no count restarts at the write.
+  after a change the first word sampled under the new k is the first word
+  taken after the write whose number is a multiple of the new 4 * 2^k. No
+  count restarts at the write.
 - A sweep (after reset or for ``hist_clear``) neither reads nor changes k,
   and a write of k during a sweep is accepted. Samples whose words reach
-  the output flops during the sweep are dropped, as for any k, and
-  sampling goes on with the next eligible word after it.
+  the output flops during the sweep are dropped, as for any k. After the
+  sweep, sampling goes on with the next word that was marked for sampling
+  when it was taken, under whichever k was then in force. Words taken
+  under the old k before a write can therefore still be entered after a
+  sweep that follows it (at most three at k = 0). For a histogram that
+  holds only samples under the new k, the host lets at least nine words be
+  taken after the write before the ``hist_clear`` acts.
 - A ``clk`` reset sets k to 0, together with the word count, so the lane
-  after it behaves as release 1.1. A ring reset alone leaves k as it was.
+  after it behaves as release 1.1. A ring reset alone does not reset k.
+  As for any register, a write of k that was crossing to ``clk`` when the
+  ring reset fell may or may not have been applied (`Reset and the first
+  word`_), so the host reads k back after a ring reset.
 
 A sample is taken at the edge at which its word's decisions enter the
 output flops (E\ :sub:`n+9` with the lane on throughout). It is dropped
@@ -495,7 +507,8 @@ A sweep writes 0 to all 256 counters, one per cycle, at 256 consecutive
 edges. One runs after reset, at E\ :sub:`0` to E\ :sub:`255`, and one for
 each ``hist_clear`` command, at E\ :sub:`C` to E\ :sub:`C+255`. Samples
 taken before a sweep starts are erased by it. ``HIST_SAMPLES`` returns to
-0 at the start of every sweep.
+0 at the start of every sweep, and otherwise counts every entered sample
+modulo 2^32.
 
 Updates follow a four-cycle slot plan: read, increment, write, and one
 slot for ring access. A ring read returns the counter as of its slot,

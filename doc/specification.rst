@@ -693,10 +693,11 @@ written value.
 A sweep writes zero to all 256 words at 256 consecutive edges, taking every
 slot. It runs after reset (E\ :sub:`0` to E\ :sub:`255`), because the SRAM
 has no reset, and on every ``hist_clear``. Samples in flight are cancelled,
-no sample is taken, ring accesses are answered busy and ``HIST_SAMPLES``
-returns to 0. Sampling restarts with the next eligible word (number a
-multiple of 4 * 2^k). A sweep neither reads nor changes k. In scan shift the SRAM's enable is held off, because the
-macro is not on a chain.
+no sample is taken, ring accesses to the counters are answered busy and
+``HIST_SAMPLES`` returns to 0. Sampling restarts with the next word whose
+flag was set when it was taken (number a multiple of 4 * 2^k for the k of
+that edge). A sweep neither reads nor changes k. In scan shift the SRAM's
+enable is held off, because the macro is not on a chain.
 
 Register ring
 -------------
@@ -935,8 +936,11 @@ Release 1.2
 
 Release 1.2 makes the histogram's sampling interval programmable: register
 ``HIST_INTERVAL`` (0x00C, k = 0 to 10, the interval 4 * 2^k taken words)
-and revision 0x02 in ``ID``. Nothing else changes, and the tiles, the SRAM,
-the pins, the power grid and the clock tree are those of release 1.1.
+and revision 0x02 in ``ID``. Nothing else changes in function. The tiles,
+the SRAM, the pins and the power grid are those of release 1.1, and the
+clock tree keeps its buffers, with the new flops as added sinks on its
+leaves. The new flops lengthen one of the top's ``clk`` chains
+(:doc:`integration` gives the chain lengths of both releases).
 Release 1.1 samples every fourth taken word, has 0x00C unmapped (a read or
 write returns ``error``) and reads revision 0x01 in ``ID``.
 
