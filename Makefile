@@ -155,6 +155,7 @@ $(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 	CORNER_NAME=ff CORNER_LIBS='$(LIBS_FF)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ff.log 2>&1
 
 -include flow/dfe_lane/lane.mk
+include eco/eco.mk
 include scripts/checks.mk
 include scripts/views.mk
 
@@ -192,6 +193,8 @@ ci: ci-function ci-layout ci-early ci-checks
 ci-function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/tile_function
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/lane_function
+	$(MAKE) eco-source
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco_function
 
 ci-layout:
 	$(MAKE) ci-tile equiv-tile check-tile abstract-tile
@@ -211,7 +214,8 @@ $(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
 
 # Sign-off of every level from the sources
 # The tile is built and signed off first, because the lane reads its views
-# and its report. Every step runs even when an earlier one fails, so that one
+# and its report. Release 1.1's lane follows, and then release 1.2's, made
+# by the ECO on its routed database. Every step runs even when an earlier one fails, so that one
 # run shows every miss, and the target fails at the end if any step did.
 .PHONY: signoff
 
@@ -222,4 +226,7 @@ signoff:
 	$(MAKE) final-lane || exit 1; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) final-eco || exit 1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_eco.toml || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status

@@ -11,7 +11,12 @@
 # estimated from the placement and ideal clocks, which serves while there
 # is no routed layout but signs nothing off.
 CHECK_STAGE ?= final
-CHECKS := $(BUILD)/checks/$(CHECK_STAGE)
+CHECKS ?= $(BUILD)/checks/$(CHECK_STAGE)
+
+# The lane's RTL and netlist that the four-state run takes, which the ECO's
+# checks replace with release 1.2's
+CHECK_LANE_RTL ?= $(LANE_RTL)
+CHECK_LANE_NETLIST ?= $(LANE_NETLIST)
 
 ifeq ($(CHECK_STAGE),final)
 TILE_LAYOUT ?= $(TILE_BUILD)/final.def
@@ -169,16 +174,16 @@ FOUR_STATE := $(BUILD)/checks/four_state
 
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl: $(LANE_RTL) tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tb/xcheck/dfe_lane_xcheck_tb.sv
+four-state-rtl: $(CHECK_LANE_RTL) tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tb/xcheck/dfe_lane_xcheck_tb.sv
 	@mkdir -p $(FOUR_STATE)
 	@printf '%s\n' $(addprefix $(PROJECT)/,$^) > $(FOUR_STATE)/rtl.f
 	$(call simulate,$(FOUR_STATE)/rtl.f,dfe_lane_xcheck_tb,$(FOUR_STATE)/rtl.log,--seed 1)
 	@grep 'cycles checked' $(FOUR_STATE)/rtl.log
 	@grep -q '^FOUR-STATE PASS' $(FOUR_STATE)/rtl.log || { tail -5 $(FOUR_STATE)/rtl.log; exit 1; }
 
-four-state-netlist: $(CELL_MODELS) $(TILE_NETLIST) $(LANE_NETLIST) tb/xcheck/dfe_lane_xcheck_tb.sv
+four-state-netlist: $(CELL_MODELS) $(TILE_NETLIST) $(CHECK_LANE_NETLIST) tb/xcheck/dfe_lane_xcheck_tb.sv
 	@mkdir -p $(FOUR_STATE)
-	@printf '%s\n' $(CELL_SIMULATION) $(TILE_NETLIST) $(LANE_NETLIST) $(PROJECT)/tb/xcheck/dfe_lane_xcheck_tb.sv \
+	@printf '%s\n' $(CELL_SIMULATION) $(TILE_NETLIST) $(CHECK_LANE_NETLIST) $(PROJECT)/tb/xcheck/dfe_lane_xcheck_tb.sv \
 	    > $(FOUR_STATE)/netlist.f
 	$(call simulate,$(FOUR_STATE)/netlist.f,dfe_lane_xcheck_tb,$(FOUR_STATE)/netlist.log,$(NETLIST_SIMULATION) --seed 1)
 	@grep 'cycles checked' $(FOUR_STATE)/netlist.log
