@@ -447,6 +447,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prove-dir", required=True)
     parser.add_argument("--available", help="instances of the routed database, one a line")
+    parser.add_argument("--no-reuse", action="store_true", help="copy every cone whole")
     args = parser.parse_args()
     macro_outputs = {}
     for entry in args.macro:
@@ -500,7 +501,7 @@ def main():
             continue
         old_by_value.setdefault(value, net)
     reusable = {net: old_by_value[value] for net, value in new_nets.items()
-                if value in old_by_value and leaf(new, net) is None}
+                if value in old_by_value and leaf(new, net) is None and not args.no_reuse}
     ends = [endpoint_net(key) for key in endpoints]
     proved = set()
     for attempt in range(30):

@@ -70,13 +70,13 @@ $(ECO_BUILD)/changes.tcl: $(LANE_NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/start_inst
 ECO_STAGE_INPUTS := $(LANE_RESULTS)/6_final.odb $(ECO_BUILD)/changes.tcl $(LANE_BUILD)/scan_chains.txt \
                     eco/eco.tcl $(LANE_FLOW)/fastroute.tcl $(LANE_SDC) tools/timer.tcl
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAGE_INPUTS) $(TILE_LIB_SS)
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAGE_INPUTS) $(TILE_LIB_SS) $(TILE_LIB_FF)
 	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/orfs/logs/asap7/dfe_lane/base $(ECO_BUILD)/orfs/reports/asap7/dfe_lane/base
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	ECO_START=$(LANE_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_BUILD)/changes.tcl \
 	ECO_CHAINS_IN=$(LANE_BUILD)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_RESULTS)/scan_chains.txt \
 	ECO_REPORT=$(ECO_BUILD)/eco_report.txt ECO_DRC=$(ECO_BUILD)/eco_drc.rpt ECO_RESULT=$(ECO_RESULTS)/5_route.odb.new \
-	CORNER_LIBS='$(LIBS_SS) $(TILE_LIB_SS) $(LANE_RAM_LIB)' SDC_FILE=$(PROJECT)/$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_DONT_USE='$(FLOW_DONT_USE)' SLOW_LIBS='$(LIBS_SS) $(TILE_LIB_SS) $(LANE_RAM_LIB)' FAST_LIBS='$(LIBS_FF) $(TILE_LIB_FF) $(LANE_RAM_LIB)' SDC_FILE=$(PROJECT)/$(LANE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FASTROUTE_TCL=$(PROJECT)/$(LANE_FLOW)/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
 	$(ROUTER_RUN) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	cp $(LANE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

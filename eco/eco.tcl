@@ -1,8 +1,12 @@
 # Functional ECO on the routed lane
 
 source $::env(TIMER_SETUP)
-foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+set_dont_use $::env(ECO_DONT_USE)
 read_db $::env(ECO_START)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -133,12 +137,14 @@ proc eco_endpoint {target reference} {
     }
     set net [eco_net $reference]
     set iterm [[eco_find_inst [lindex $target 1]] findITerm [lindex $target 2]]
+    dict set ::ends "[lindex $target 1]/[lindex $target 2]" 1
     eco_touch [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
     eco_touch $net
 }
 
+set ends [dict create]
 source $::env(ECO_CHANGES)
 
 # Dead logic
@@ -307,6 +313,97 @@ foreach inst $added {
 }
 eco_note "largest move from the first place to a legal one: [format %.2f $moved] um"
 check_placement
+
+# Repair of the new logic
+# The cones come sized for synthesis's estimate of the wires, and in the
+# routed lane their wires are longer and their loads larger. Held cells
+# and the nets the ECO did not touch are dont_touch for the repair, so it
+# sizes and buffers only the new cells and the touched nets.
+set_propagated_clock [all_clocks]
+set pinned {}
+set known [dict create]
+set added_names [dict create]
+foreach inst $added { dict set added_names [$inst getName] 1 }
+foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+    if {![$inst isDoNotTouch] && [lsearch -exact $added $inst] < 0} {
+        $inst setDoNotTouch 1
+        lappend pinned $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend pinned $net
+}
+# Timing of this session is scoped to the endpoints that the ECO can
+# reach: those of the changed registers and those behind a touched net.
+# The rest is held and keeps its sign-off slack, and the estimate of its
+# long routed wires would only stop the repair at paths that it may not
+# change.
+set reached [dict create]
+set seen [dict create]
+set queue [dict keys $touched]
+while {[llength $queue]} {
+    set name [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} [$master getName]]} {
+            dict set reached [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] 1
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [[$output getNet] getName] }
+        }
+    }
+}
+set others {}
+foreach pin [all_registers -data_pins] {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    if {![dict exists $ends $name] && ![dict exists $reached $name]} { lappend others $pin }
+}
+set_false_path -to $others
+set_false_path -to [all_outputs]
+eco_note "endpoints timed for the repair: [expr {[llength [all_registers -data_pins]] - [llength $others]}], others set false: [llength $others]"
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 40 -repair_tns 100
+repair_timing -hold -hold_margin 10
+foreach object $pinned { $object setDoNotTouch 0 }
+
+# The repair may also remove or replace new cells, so the list of new
+# cells is taken again by name.
+set added {}
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $added_names $name]} {
+        lappend added $inst
+    } elseif {![dict exists $known $name]} {
+        lappend added $inst
+        incr repaired
+    }
+}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { eco_touch $net }
+    }
+}
+eco_note "cells added by the repair: $repaired"
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
+detailed_placement
+check_placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Routing of the touched nets
 set rerouted 0
