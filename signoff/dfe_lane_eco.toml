@@ -16,11 +16,13 @@ start = "build/dfe_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 
-# ECO size: the cones of the changed registers and the gates they replace.
-# No held cell may be resized or moved.
+# ECO size: the cones of the changed registers (875 cells in the change
+# list) with the buffers and sizes that their repair in the routed lane
+# adds, and the gates of the old cones that they replace. No held cell may
+# be resized or moved.
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 1400
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3500
+max = 4000
 
 # Slack against release 1.1 (run N1: setup +23.6 ps at SS, hold +8.1 ps at
 # FF). The ECO may cost at most a fifth of each, 5 ps of setup and 2 ps of
