@@ -203,22 +203,32 @@ boundary loop is reported as its own path group, ``boundary_loop``.
 In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz, and in
 functional operation ``scan_en`` must be held at 0. The 16 chains are
 stitched after placement, so their lengths belong to the final layouts
-(runs R9 and L8). During shift the SRAM's enable is held off,
-so its contents are not tested by the chains.
+(runs R9 and L8 for release 1.1, and the ECO's chain file for release 1.2,
+run E1). During shift the SRAM's enable is held off, so its contents are not
+tested by the chains. Release 1.2's four ``HIST_INTERVAL`` flops join chain
+13, just before the flops whose clock leaf they share.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
-     - Flops
+     - Flops, release 1.1
+     - Flops, release 1.2
      - Clock
    * - 0 to 11, one through each tile
      - 2,035 each
+     - 2,035 each
      - ``clk``
-   * - 12 to 14, the top
+   * - 12 and 14, the top
+     - 842 each
      - 842 each
      - ``clk``
+   * - 13, the top
+     - 842
+     - 846
+     - ``clk``
    * - 15, the ring node and its synchronizers
+     - 128
      - 128
      - ``ring_clk``
 

@@ -9,7 +9,8 @@ VIEWS_WORK := $(VIEWS)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
-LANE_DB := $(LANE_RESULTS)/6_final.odb
+# The lane's views are release 1.2's, from the ECO's database.
+LANE_DB := $(ECO_RESULTS)/6_final.odb
 TILE_DB := $(TILE_RESULTS)/6_final.odb
 
 corner_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
@@ -46,7 +47,7 @@ endif
 $(TILE_BUILD)/abstract/dfe_tile_ss.spef: $(TILE_LIB_SS) ;
 $(TILE_BUILD)/abstract/dfe_tile_tt.spef: $(TILE_LIB_TT) ;
 $(TILE_BUILD)/abstract/dfe_tile_ff.spef: $(TILE_LIB_FF) ;
-$(LANE_RESULTS)/6_final.v: $(LANE_DB) ;
+$(ECO_RESULTS)/6_final.v: $(LANE_DB) ;
 $(TILE_DB): $(TILE_RESULTS)/6_final.gds ;
 
 # Copies of the flow's results
@@ -54,8 +55,8 @@ VIEW_COPIES := $(LANE_VIEWS)/dfe_lane.gds $(LANE_VIEWS)/dfe_lane.v $(TILE_VIEWS)
                $(TILE_VIEWS)/dfe_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/dfe_tile_$(corner).lib) \
                $(TILE_VIEWS)/dfe_tile_ss.spef $(TILE_VIEWS)/dfe_tile_ff.spef
 
-$(LANE_VIEWS)/dfe_lane.gds: $(LANE_FINAL_GDS)
-$(LANE_VIEWS)/dfe_lane.v: $(LANE_RESULTS)/6_final.v
+$(LANE_VIEWS)/dfe_lane.gds: $(ECO_FINAL_GDS)
+$(LANE_VIEWS)/dfe_lane.v: $(ECO_RESULTS)/6_final.v
 $(TILE_VIEWS)/dfe_tile.gds: $(TILE_FINAL_GDS)
 $(TILE_VIEWS)/dfe_tile.v: $(TILE_FINAL_NETLIST)
 $(TILE_VIEWS)/dfe_tile.lef: $(TILE_LEF)
@@ -130,7 +131,7 @@ READBACK_TOLERANCE := 5
 
 dfe_lane_GROUPS := eq_i[*] in raw_i[*] in dec_o[*] out err_o[*] out raw_o[*] out
 dfe_tile_GROUPS := x_i[*] in ov_i[*] in td_i[*] in hyp_i[*] in dec_o[*] out err_o[*] out td_o[*] out map_o[*] out
-dfe_lane_DEF := $(LANE_FINAL_DEF)
+dfe_lane_DEF := $(ECO_FINAL_DEF)
 dfe_tile_DEF := $(TILE_FINAL_DEF)
 
 # $(call readback,CELL,ROLE,CORNER)
