@@ -64,13 +64,22 @@ changes:
    - each new cell starts at the mean place of the pins it meets and is
      then placed legally with one site of padding on either side, which
      leaves the router room among the held cells;
+   - the new logic is repaired (slew, load, setup with 40 ps of margin,
+     hold with 10 ps), with every held cell and every untouched net
+     dont_touch, so that only new cells are sized and only touched nets are
+     buffered. The session's timing is scoped to the endpoints the ECO can
+     reach (those of the changed registers and those behind a touched
+     net). The rest keeps its sign-off slack, and the placement estimate
+     of its long routed wires would only stop the repair at paths that it
+     may not change;
    - each new flop takes the clock leaf and scan enable of the nearest flop
      of its clock branch and enters the scan chain just before it; the
      chain file is written with the new lengths;
    - the wires of every touched net are removed, and only those nets are
-     routed again, globally (incremental) and in detail. The detailed
-     router keeps the wires already in the design, and may move one to
-     make way;
+     routed again, globally (incremental) and in detail. Every other net is
+     dont_touch for the route. The router still adjusted metal patches and
+     segment ends of some untouched nets beside new pins, which
+     ``runs/eco.rst`` counts;
    - fillers are placed again and the held cells get their status back.
 
 5. The flow's own finishing steps (fill, extraction, final report and the
