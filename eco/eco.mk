@@ -1,6 +1,6 @@
 # Release 1.2 as an ECO on release 1.1's routed lane
 
-.PHONY: eco-source synth-eco eco-changes eco-lane final-eco checks-eco eco-exceptions
+.PHONY: eco-source synth-eco eco-changes eco-lane final-eco checks-eco eco-exceptions eco-picture
 
 ECO_PATCH := eco/release_1_2.patch
 ECO_BUILD := $(BUILD)/dfe_lane_eco
@@ -113,3 +113,10 @@ $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 # committed. Rerun after a change of the ECO.
 eco-exceptions: $(ECO_RESULTS)/5_route.odb eco/exceptions.py
 	python3 eco/exceptions.py $(ECO_BUILD)/eco_report.txt signoff/dfe_lane_eco.frozen.toml
+
+# Picture of the ECO's region for the record, new cells highlighted
+eco-picture: $(ECO_BUILD)/eco_cells.png
+
+$(ECO_BUILD)/eco_cells.png: $(ECO_FINAL_DEF) eco/picture.tcl
+	LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< ECO_REPORT=$(ECO_BUILD)/eco_report.txt IMAGE_FILE=$@ \
+	    $(PICTURE) eco/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }

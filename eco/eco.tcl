@@ -284,7 +284,7 @@ set count 0
 set lines {}
 foreach line $chain_lines {
     if {[string match "chain *" $line]} {
-        if {$header >= 0} { lset lines $header [lreplace [lindex $lines $header] 3 3 $count] }
+        if {$header >= 0} { lset lines $header [regsub {\S+$} [lindex $lines $header] $count] }
         set header [llength $lines]
         set count 0
     } else {
@@ -292,7 +292,7 @@ foreach line $chain_lines {
     }
     lappend lines $line
 }
-lset lines $header [lreplace [lindex $lines $header] 3 3 $count]
+lset lines $header [regsub {\S+$} [lindex $lines $header] $count]
 foreach line $lines {
     if {[string match "chain *" $line]} { eco_note "scan $line" }
     puts $chains_out $line
