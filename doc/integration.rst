@@ -156,10 +156,12 @@ clock. The lane's own tree drives the twelve tile clock pins and the top's
 flops, so the chip's tree should treat the lane's ``clk`` pin as one sink
 with the insertion delay of the lane's Liberty view
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``). The
-lane's views of its final layout (run L8) give 350.4 ps to the earliest
-and 436.1 ps to the latest register at SS, and 193.4 to 246.5 ps at FF,
-for a 10 ps transition at the pin (``ring_clk``: 150.9 to 160.2 ps at SS,
-86.6 to 92.7 ps at FF).
+views of release 1.2 (the ECO's layout, run E3) give 352.5 ps to the
+earliest and 436.1 ps to the latest register at SS, and 194.4 to 246.5 ps
+at FF, for a 10 ps transition at the pin (``ring_clk``: 152.5 to 160.9 ps at
+SS, 87.1 to 93.1 ps at FF). Release 1.1's views (run L8) gave 350.4 to
+436.1 ps and 193.4 to 246.5 ps (``ring_clk``: 150.9 to 160.2 ps and 86.6 to
+92.7 ps).
 
 A chip flow that times the lane's netlist with the tile's views sees each
 tile's own insertion from its ``clk`` pin to its earliest and latest
@@ -367,8 +369,9 @@ that arrival at each corner into
 ``build/views/readback/dfe_lane_database_<corner>.log``. Sign-off credits
 the common clock path between the launching register and the reference
 register on output ports. Against a view that credit is gone, so the output
-slacks read lower than in sign-off. The readback of run L8 gives the
-worst slack of each output group at SS both ways:
+slacks read lower than in sign-off. The readback of release 1.2's views
+(run E3's layout) gives the worst slack of each output group at SS both
+ways:
 
 .. list-table::
    :header-rows: 1
@@ -377,21 +380,21 @@ worst slack of each output group at SS both ways:
      - Sign-off (ps)
      - Against the view, from ``clk`` (ps)
    * - ``dec_o``
-     - +157.2
-     - +148.4
+     - +157.7
+     - +148.9
    * - ``err_o``
-     - +147.9
-     - +139.1
+     - +148.3
+     - +139.5
    * - ``raw_o``
-     - +18.4
-     - -11.4
+     - +16.2
+     - -13.7
 
 The difference is the common clock path between the ``raw_o`` registers
 and the reference register: sign-off credits back the derates on the tree
 that the two share, and a view cannot. A chip flow that times the lane by
 its view without that credit should therefore allow ``raw_o`` 465 ps
-outside the lane, not 495 ps (29.8 ps less, run L8), or time the lane's
-netlist with its SPEF.
+outside the lane, not 495 ps (29.9 ps less for release 1.2, 29.8 ps for
+release 1.1 in run L8), or time the lane's netlist with its SPEF.
 
 The chip must apply its 5% OCV derate to the lane instance's arcs, as to
 any other cell (``set_timing_derate -cell_delay``). The views'
@@ -485,8 +488,9 @@ to them is outside the lane's budget.
      - 2.5
      - Estimate, set in the lane's limits
    * - Lane, all parts
-     - 111.6 mW (with the SRAM estimate)
-     - Lane sign-off (run L8)
+     - 111.7 mW (with the SRAM estimate)
+     - Lane sign-off of release 1.2 (run E3); 111.6 mW for release 1.1
+       (run L8)
 
 Sign-off takes power at the typical corner with the activity of the
 testbench's workload run, which is simulated without cell delays, so glitch
@@ -506,7 +510,7 @@ and 2.0% for the top.
      - 0.20%
      - 0.20%
      - 1.0%
-   * - Top, to the tile pins (run L8)
+   * - Top, to the tile pins (runs L8 and E3)
      - 0.87%
      - 1.18% (at the SRAM)
      - 2.0%

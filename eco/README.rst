@@ -96,6 +96,9 @@ must change there is listed as an exception with its reason. The goals bound
 the cells added and removed, the nets routed again and the setup and hold
 slack against release 1.1.
 
+``make eco-picture`` draws the region of the new cells, marked in red
+(it needs ImageMagick's ``convert``, which nothing else in the build uses).
+
 ``make checks-eco`` runs the project's own checks (flat timing with the
 boundary loop, skew, SLVT share, layout targets, scan shift, four-state) on
 the ECO layout, and ``make signoff`` runs them on both lane layouts.

@@ -118,5 +118,7 @@ eco-exceptions: $(ECO_RESULTS)/5_route.odb eco/exceptions.py
 eco-picture: $(ECO_BUILD)/eco_cells.png
 
 $(ECO_BUILD)/eco_cells.png: $(ECO_FINAL_DEF) eco/picture.tcl
-	LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< ECO_REPORT=$(ECO_BUILD)/eco_report.txt IMAGE_FILE=$@ \
+	LEFS='$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< ECO_REPORT=$(ECO_BUILD)/eco_report.txt \
+	IMAGE_FILE=$(ECO_BUILD)/eco_region.png RECT_FILE=$(ECO_BUILD)/eco_cells.draw \
 	    $(PICTURE) eco/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_picture.log; exit 1; }
+	convert $(ECO_BUILD)/eco_region.png -fill red -stroke red -draw "$$(cat $(ECO_BUILD)/eco_cells.draw)" $@
