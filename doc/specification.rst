@@ -954,7 +954,9 @@ the synthesized 1.2 netlist, removes the gates left without load, keeps
 every other cell in place, places the new cells beside their logic and
 routes only the nets it touched. The new flops are scan flops in the chain
 of their clock branch. ``eco/README.rst`` gives the steps and
-``runs/eco.rst`` the record.
+``runs/eco.rst`` the record. Release 1.2's top synthesizes to 9,522 cells
+(9,415 for release 1.1), and after the ECO the top holds 21,739 cells
+(21,160), of which 1,301 are new and 722 of release 1.1's were removed.
 
 Known risks
 -----------

@@ -302,6 +302,85 @@ deck's count. The commit is the one whose files made the run.
      - as R9 and L8
      - cec43dc
 
+   * - N1
+     - lane, release 1.1 rebuilt from an empty build folder (f989ddd's
+       flow files), the ECO's start
+     - GDS, whole sign-off (PASS), own checks
+     - +23.6 (top); +12.5 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 0 edges
+     - 0
+     - 21,160 (top)
+     - 2,828.7 (top)
+     - f989ddd
+   * - E0
+     - release 1.2 ECO, cones with old nets proved in one batch
+     - ECO to GDS, frozen, equiv, rtl (FAIL)
+     -
+     -
+     -
+     -
+     - 0
+     - 21,327 (top)
+     -
+     - files before 232b607
+   * - E1
+     - ECO without repair of the new logic
+     - ECO to GDS, whole sign-off stopped after timing (FAIL)
+     - -567.1 (top)
+     -
+     - +8.1 (top)
+     -
+     - 0
+     - 21,313 (top)
+     -
+     - 2638105
+   * - E1a
+     - ECO with repair, timing of all endpoints
+     - ECO to GDS, slack (FAIL)
+     - -330.9 (top)
+     -
+     - +8.1 (top)
+     -
+     - 0
+     - 21,322 (top)
+     -
+     - files before 765af2c
+   * - E1b
+     - ECO with repair scoped to the 38 changed endpoints
+     - ECO to GDS, slack (PASS, goal missed)
+     - +7.5 (top)
+     - 0
+     - +8.1 (top)
+     -
+     - 0
+     - 21,716 (top)
+     -
+     - files before 765af2c
+   * - E2
+     - ECO with repair scoped to every endpoint behind a touched net
+     - GDS, whole sign-off (all but ``record`` PASS)
+     - +23.4 (top)
+     - 0
+     - +8.1 (top)
+     - 93 edges (incremental route), 0 at the end
+     - 0
+     - 21,739 (top)
+     - 2,877.7 (top)
+     - 4d983b7
+   * - E3
+     - the ECO of E2 with the chain file's header fixed, recorded
+     - GDS, whole sign-off (PASS), own checks
+     - +23.4 (top); +12.5 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 93 edges (incremental route), 0 at the end
+     - 0
+     - 21,739 (top)
+     - 2,877.7 (top)
+     - c81c10b
+
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
 of the makefile, since mended; :doc:`closure`): 11,827 cells where R7 has
@@ -326,6 +405,8 @@ Records
 - :doc:`closure` takes every class of the first pass to its cause (R6 to
   L7), and its last section holds the closing ``make signoff`` and ``make
   views`` runs from a clean checkout.
+- :doc:`eco` makes release 1.2 as an ECO on release 1.1's lane (N1, E0 to
+  E3) and holds the closing ``make signoff`` of both releases (M6).
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the

@@ -16,6 +16,23 @@ dfe_lane,setup_slack_ns,0.023638
 dfe_lane,synth_cells,9415
 dfe_lane,timed_endpoints,14756
 dfe_lane,wire_length_um,460067
+dfe_lane_eco,bench_cycles,12129
+dfe_lane_eco,bench_latency_cycles,10
+dfe_lane_eco,bench_raw_latency_cycles,2
+dfe_lane_eco,bench_symbols_per_cycle,48
+dfe_lane_eco,cell_area_um2,2877.74
+dfe_lane_eco,core_area_um2,63894.3
+dfe_lane_eco,die_area_um2,63894.3
+dfe_lane_eco,excepted_endpoints,3530
+dfe_lane_eco,exceptions,30
+dfe_lane_eco,hold_slack_ns,0.008132
+dfe_lane_eco,max_delays_ns,14.9033
+dfe_lane_eco,period_ns,0.9033
+dfe_lane_eco,power_mw,111.688
+dfe_lane_eco,setup_slack_ns,0.023445
+dfe_lane_eco,synth_cells,9522
+dfe_lane_eco,timed_endpoints,14772
+dfe_lane_eco,wire_length_um,470483
 dfe_tile,bench_cycles,12129
 dfe_tile,bench_latency_cycles,10
 dfe_tile,bench_raw_latency_cycles,2
