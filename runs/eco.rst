@@ -164,7 +164,11 @@ the ring port's crossing registers.
 The frozen check passes with its exceptions: the 722 removed gates and the
 four new sinks of the clock tree. Ports, pins, pin order, outline, every
 held cell's place, the clock tree's cells and the grid on M8, M9, V7 and
-V8 are as in release 1.1.
+V8 are as in release 1.1. The grid below M8 (the M1 and M2 rails and the
+M5 straps of the top) shares its layers with the signal routing, so the
+frozen table cannot hold those layers whole. Its shapes are special wires,
+which the ECO does not edit, and sign-off's ``grid`` and ``ir`` checks pass
+on the ECO's layout with the same drop as release 1.1.
 
 The detailed router was given every untouched net as dont_touch, and still
 adjusted the wires of 549 of them, with metal patches and segment ends
