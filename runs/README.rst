@@ -381,6 +381,20 @@ deck's count. The commit is the one whose files made the run.
      - 2,877.7 (top)
      - c81c10b
 
+   * - M6
+     - all three, ``make signoff`` and ``make views views-readback`` from a
+       clean checkout
+     - GDS, three whole sign-offs (PASS), own checks on both lane
+       layouts, views readback
+     - as R9, N1 and E3
+     - 0
+     - as R9, N1 and E3
+     - as N1 and E3
+     - 0
+     - as R9, N1 and E3
+     - as R9, N1 and E3
+     - e8a12c9
+
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
 of the makefile, since mended; :doc:`closure`): 11,827 cells where R7 has

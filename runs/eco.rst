@@ -246,9 +246,60 @@ the two layouts.
      - 3 x 842, 128
      - 842, 846, 842, 128
 
+Closing run of release 1.2
+--------------------------
+
+``make signoff`` and then ``make views views-readback`` ran on a fresh clone
+of commit e8a12c9 with an empty HOME, 8 threads and an empty ``build/`` (M6;
+no lock folder beside the clone, so ``lock`` is not applicable there, while
+``signoff run --only lock`` passes for all three configurations in the
+working checkout and E3 compared it). Both took 70 minutes together and
+ended with exit 0. The ECO's report, DEF and chain file are byte for byte
+those of E3, and ``record`` compared every level with ``signoff.csv``.
+Lines from its log::
+
+   SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dfe_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS  frozen       11 of 11 items passed, 101 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 75 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dfe_lane_eco: 31 passed; not applicable: lock, antenna, rebuilt
+   flat func  ss  setup WNS 12.5 TNS 0.0  hold WNS 17.7 TNS 0.0  boundary_loop setup 195.2 hold 288.7 ps  (extracted parasitics, propagated clocks)  ok
+   flat func  ff  setup WNS 169.6 TNS 0.0  hold WNS 7.4 TNS 0.0  boundary_loop setup 531.3 hold 139.9 ps  (extracted parasitics, propagated clocks)  ok
+   clock skew ss: 26955 registers of clk (12 tiles, 2535 in the top), skew 69.5 ps, limit 100  ok
+   slvt dfe_lane  26.8% of 21739 cells (SLVT 5829, LVT 4004, RVT 11906), at most 32%  ok
+   chain 13: 846 flops, the pattern leaves after exactly 846 shifts
+   938 clk and 212 ring_clk cycles checked, 11 requests answered (3 refused), 0 unknown samples
+   views readback: PASS (0 problems)
+
+The same run's checks on release 1.1's layout give N1's figures (flat SS
+setup +12.5 ps, skew 71.2 ps, chains of 842). CI (``.ci/run``) passed on a
+clean clone of commit 03e5e26 in 14.8 minutes, with the function checks of
+``dfe_lane_eco``.
+
 What was not run
 ----------------
 
 The DRC deck runs on the sign-off command's sample of windows, as for
 release 1.1. The ECO's repair times the lane with placement estimates, and
 sign-off is the judge of its result.
+
+The ``interval`` run leaves these open (``tests/README.rst`` of the patch):
+
+- A write of ``HIST_INTERVAL`` with the lane on, whose landing edge decides
+  which words in flight are sampled, is not checked: the case generator
+  refuses outcomes that depend on the crossing latency. Words in flight are
+  checked with the lane off, and the change in mid-traffic is placed where
+  every landing edge gives the same samples. A write at the very edge at
+  which a sample is entered is not pinned down either.
+- After a ``clk`` reset alone, the first access is sent as ``rst_n`` rises
+  and retried after its error answers (two in the run), so it lands in the
+  first cycles after the domain leaves reset, not at a chosen edge.
+- 64 of the 256 counters are read after each phase; ``HIST_SAMPLES`` is
+  always checked in full.
+- In the ``ring`` run, the refused writes of 11 to 15 would also be refused
+  by release 1.1 (0x00C is unmapped there); the read of ``HIST_INTERVAL``
+  tells the releases apart.
+- A write of k crossing when the ring reset falls (R12-5) is not simulated.
