@@ -510,10 +510,21 @@ if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
             lappend faults "$scan_in: the last flop does not reach [dict get $chain out]"
         }
     }
+    # Spare flops stay off the chains until a fix uses them, so they are
+    # counted apart and left out of the full-scan count.
     set outside 0
+    set spares 0
     foreach inst $cells {
-        if {[is_scan_flop $inst] && ![dict exists $in_chains [string map {\\ {}} [$inst getName]]]} { incr outside }
+        if {![is_scan_flop $inst]} continue
+        set plain [string map {\\ {}} [$inst getName]]
+        if {[dict exists $in_chains $plain]} continue
+        if {[string match spare_* $plain]} {
+            incr spares
+        } else {
+            incr outside
+        }
     }
+    if {$spares} { puts "scan: $spares spare flops (spare_*) on no chain, left out of the full-scan count" }
     set twice [llength [lmap {name uses} $in_chains { if {$uses > 1} { set name } else continue }]]
     foreach fault [lrange $faults 0 4] { puts "  $fault" }
     set lengths [lmap {scan_in chain} $chains { llength [dict get $chain flops] }]

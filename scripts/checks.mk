@@ -39,7 +39,13 @@ endif
 TILE_CHAINS ?= $(TILE_BUILD)/scan_chains.txt
 LANE_CHAINS ?= $(LANE_BUILD)/scan_chains.txt
 TILE_LEFS = $(LEFS)
-LANE_LEFS = $(LEFS) $(TILE_LEF) $(LANE_RAM_LEF)
+LANE_LEFS = $(LEFS) $(CHECK_TILE_LEF) $(LANE_RAM_LEF)
+
+# The tile's views that the lane's checks take, which the spare layouts
+# replace with the spare tile's
+CHECK_TILE_LEF ?= $(TILE_LEF)
+CHECK_TILE_LIB_SS ?= $(TILE_LIB_SS)
+CHECK_TILE_LIB_FF ?= $(TILE_LIB_FF)
 
 checks: flat-timing clock-skew slvt-share layout-targets scan-shift four-state
 
@@ -92,9 +98,9 @@ flat-timing: $(FLAT_LOGS)
 VIEW_TOLERANCE ?= 5
 VIEW_LOGS := $(CHECKS)/view_func_ss.log $(CHECKS)/view_func_ff.log
 
-$(VIEW_LOGS): $(CHECKS)/view_func_%.log: $(CHECKS)/dfe_lane.v $(LANE_SPEF) $(TILE_LIB_SS) $(TILE_LIB_FF) \
+$(VIEW_LOGS): $(CHECKS)/view_func_%.log: $(CHECKS)/dfe_lane.v $(LANE_SPEF) $(CHECK_TILE_LIB_SS) $(CHECK_TILE_LIB_FF) \
                                          constraints/dfe_lane.func.sdc scripts/view_timing.tcl scripts/boundary_slack.tcl tools/timer.tcl
-	VIEW_MODE=func VIEW_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(TILE_LIB_SS),$(LIBS_FF) $(TILE_LIB_FF)) $(LANE_RAM_LIB)' \
+	VIEW_MODE=func VIEW_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(CHECK_TILE_LIB_SS),$(LIBS_FF) $(CHECK_TILE_LIB_FF)) $(LANE_RAM_LIB)' \
 	VIEW_LANE_NETLIST=$(CHECKS)/dfe_lane.v VIEW_LANE_SPEF=$(LANE_SPEF) VIEW_SDC=$(PROJECT)/constraints/dfe_lane.func.sdc \
 	VIEW_BOUNDARY=$(CHECKS)/boundary_view_$*.txt \
 	$(ROUTER_RUN) scripts/view_timing.tcl > $@ 2>&1 || echo "exit status $$?" >> $@

@@ -97,10 +97,22 @@ read_sdc $sdc
 if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
 # Every register clocked
+# Unused spare flops (spare_*) have their clock tied low until a fix uses
+# them, so they are counted apart.
 set unclocked {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-    if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
+    if {[llength [get_property $pin clocks]]} continue
+    set name [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    if {[regexp {(^|/)spare_c\d+_sdfh/CLK$} $name] && [llength $net] \
+            && [string match *spare_*_tie0 [get_full_name $net]]} {
+        incr spares
+    } else {
+        lappend unclocked $name
+    }
 }
+if {$spares} { puts "flat timing: $spares unused spare flops with a tied clock, not timed" }
 if {[llength $unclocked]} {
     error "flat timing: [llength $unclocked] registers without a clock, first [lrange $unclocked 0 4]"
 }

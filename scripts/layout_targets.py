@@ -15,6 +15,8 @@ TARGETS = [
     ("tile", "pin_sides", "tile pin sides"),
     ("lane", "pin_sides", "lane pin sides"),
     ("lane", "pin_order", "lane pin order"),
+    ("tile", "scan_chains", "tile scan chains"),
+    ("lane", "scan_chains", "lane scan chains"),
 ]
 LINE = re.compile(r"^(ok|MISS)\s+(\w+)\s+(.*)$")
 

@@ -6,9 +6,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "dfe_tile"
-lef = "build/dfe_tile/abstract/dfe_tile.lef"
-gds = "build/dfe_tile/final.gds"
-lib = { slow = "build/dfe_tile/abstract/dfe_tile_ss.lib", typical = "build/dfe_tile/abstract/dfe_tile_tt.lib", fast = "build/dfe_tile/abstract/dfe_tile_ff.lib" }
+lef = "$tile/abstract/dfe_tile.lef"
+gds = "$tile/final.gds"
+lib = { slow = "$tile/abstract/dfe_tile_ss.lib", typical = "$tile/abstract/dfe_tile_tt.lib", fast = "$tile/abstract/dfe_tile_ff.lib" }
 
 # Supply bumps on M9, in a staggered array: rows 21 um apart, VDD and VSS
 # in turn, bumps 42 um apart in a row and each row offset by 21 um from the

@@ -2,6 +2,9 @@
 include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml"]
 design = "design.json"
 
+[vars]
+tile = "build/dfe_tile"
+
 [files]
 synth = "build/dfe_lane/synth/dfe_lane.v"
 def = "build/dfe_lane/final.def"

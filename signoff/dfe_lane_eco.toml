@@ -3,6 +3,9 @@
 include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml", "signoff/dfe_lane_eco.frozen.toml"]
 design = "eco/design.json"
 
+[vars]
+tile = "build/dfe_tile"
+
 [files]
 synth = "build/dfe_lane_eco/synth/dfe_lane.v"
 def = "build/dfe_lane_eco/final.def"
