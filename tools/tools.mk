@@ -125,9 +125,11 @@ endef
 #   simulate              recipe, $(call simulate,FILE_LIST,TOP,LOG,OPTIONS): builds and runs a bench in one
 #                         step; it fails on $error, a failed assertion, a crash or the time limit, and
 #                         shows the end of the log then
+#   SIMULATE_COMMAND      the simulator's command up to its sources, for scripts that run it themselves
 SIMULATOR := poppy
 SIMULATION_SECONDS ?= 1800
 NETLIST_SIMULATION := -nospecify
+SIMULATE_COMMAND = $(SIMULATOR) sim --threads $(THREADS) --timescale 1ns/1ps
 
 define simulate
 @mkdir -p $(dir $(3))
