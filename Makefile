@@ -156,6 +156,8 @@ $(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 
 -include flow/dfe_lane/lane.mk
 include eco/eco.mk
+include eco/spare.mk
+include eco/metal.mk
 include scripts/checks.mk
 include scripts/views.mk
 
@@ -195,6 +197,8 @@ ci-function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/lane_function
 	$(MAKE) eco-source
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco_function
+	$(MAKE) metal-source
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_metal.toml --only lock,design,bench --out $(SIGNOFF_CI)/metal_function
 
 ci-layout:
 	$(MAKE) ci-tile equiv-tile check-tile abstract-tile
@@ -213,20 +217,48 @@ $(TILE_BUILD)/scan_chains.txt: $(TILE_PLACED)
 $(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
 
 # Sign-off of every level from the sources
-# The tile is built and signed off first, because the lane reads its views
-# and its report. Release 1.1's lane follows, and then release 1.2's, made
-# by the ECO on its routed database. Every step runs even when an earlier one fails, so that one
-# run shows every miss, and the target fails at the end if any step did.
-.PHONY: signoff
+# Release 1.1's tile and lane are built and signed off first, because the
+# lane reads the tile's views and every later release starts from them.
+# Release 1.2 is the ECO on 1.1's routed lane, and release 1.3 adds spare
+# cells to the routed tile and to 1.2's lane and then makes its change in
+# metal. Each release has a target of its own. Every step runs even when an
+# earlier one fails, so that one run shows every miss, and the target fails
+# at the end if any step did.
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3
+
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
 
 signoff:
 	status=0; \
+	$(MAKE) signoff-1.1 || status=1; \
+	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) signoff-1.3 || status=1; \
+	exit $$status
+
+signoff-1.1:
+	status=0; \
 	$(MAKE) final-tile abstract-tile || exit 1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/dfe_tile.toml || status=1; \
 	$(MAKE) final-lane || exit 1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+signoff-1.2:
+	status=0; \
 	$(MAKE) final-eco || exit 1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_eco.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane_eco.toml || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	exit $$status
+
+signoff-1.3:
+	status=0; \
+	$(MAKE) final-spare-tile || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_tile_spare.toml || status=1; \
+	$(MAKE) final-spare-lane || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane_spare.toml || status=1; \
+	$(MAKE) -k checks-spare || status=1; \
+	$(MAKE) final-metal metal-source || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane_metal.toml || status=1; \
+	$(MAKE) -k checks-metal || status=1; \
 	exit $$status

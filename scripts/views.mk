@@ -9,19 +9,20 @@ VIEWS_WORK := $(VIEWS)/work
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
-# The lane's views are release 1.2's, from the ECO's database.
-LANE_DB := $(ECO_RESULTS)/6_final.odb
-TILE_DB := $(TILE_RESULTS)/6_final.odb
+# The views are release 1.3's: the lane from the metal-only ECO's database,
+# the tile with its spare cells.
+LANE_DB := $(METAL_RESULTS)/6_final.odb
+TILE_DB := $(SPARE_TILE_RESULTS)/6_final.odb
 
 corner_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 corner_libs = $(LIBS_$(call corner_upper,$(1)))
-tile_lib = $(TILE_LIB_$(call corner_upper,$(1)))
+tile_lib = $(SPARE_TILE_LIB_$(call corner_upper,$(1)))
 
 # Each level's libraries, database and SPEF at a corner
 dfe_lane_LIBS = $(call corner_libs,$(1)) $(call tile_lib,$(1)) $(LANE_RAM_LIB)
 dfe_tile_LIBS = $(call corner_libs,$(1))
 dfe_lane_SPEF = $(if $(filter tt,$(1)),$(VIEWS_WORK)/dfe_lane_tt.spef,$(LANE_VIEWS)/dfe_lane_$(1).spef)
-dfe_tile_SPEF = $(if $(filter tt,$(1)),$(TILE_BUILD)/abstract/dfe_tile_tt.spef,$(TILE_VIEWS)/dfe_tile_$(1).spef)
+dfe_tile_SPEF = $(if $(filter tt,$(1)),$(SPARE_TILE_BUILD)/abstract/dfe_tile_tt.spef,$(TILE_VIEWS)/dfe_tile_$(1).spef)
 dfe_lane_DB := $(LANE_DB)
 dfe_tile_DB := $(TILE_DB)
 
@@ -44,27 +45,26 @@ views-need-final-stage:
 	@echo "views are built from the final layouts, not with TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)"; exit 1
 endif
 
-$(TILE_BUILD)/abstract/dfe_tile_ss.spef: $(TILE_LIB_SS) ;
-$(TILE_BUILD)/abstract/dfe_tile_tt.spef: $(TILE_LIB_TT) ;
-$(TILE_BUILD)/abstract/dfe_tile_ff.spef: $(TILE_LIB_FF) ;
-$(ECO_RESULTS)/6_final.v: $(LANE_DB) ;
-$(TILE_DB): $(TILE_RESULTS)/6_final.gds ;
+$(SPARE_TILE_BUILD)/abstract/dfe_tile_ss.spef: $(SPARE_TILE_LIB_SS) ;
+$(SPARE_TILE_BUILD)/abstract/dfe_tile_tt.spef: $(SPARE_TILE_LIB_TT) ;
+$(SPARE_TILE_BUILD)/abstract/dfe_tile_ff.spef: $(SPARE_TILE_LIB_FF) ;
+$(METAL_RESULTS)/6_final.v: $(LANE_DB) ;
 
 # Copies of the flow's results
 VIEW_COPIES := $(LANE_VIEWS)/dfe_lane.gds $(LANE_VIEWS)/dfe_lane.v $(TILE_VIEWS)/dfe_tile.gds $(TILE_VIEWS)/dfe_tile.v \
                $(TILE_VIEWS)/dfe_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/dfe_tile_$(corner).lib) \
                $(TILE_VIEWS)/dfe_tile_ss.spef $(TILE_VIEWS)/dfe_tile_ff.spef
 
-$(LANE_VIEWS)/dfe_lane.gds: $(ECO_FINAL_GDS)
-$(LANE_VIEWS)/dfe_lane.v: $(ECO_RESULTS)/6_final.v
-$(TILE_VIEWS)/dfe_tile.gds: $(TILE_FINAL_GDS)
-$(TILE_VIEWS)/dfe_tile.v: $(TILE_FINAL_NETLIST)
-$(TILE_VIEWS)/dfe_tile.lef: $(TILE_LEF)
-$(TILE_VIEWS)/dfe_tile_ss.lib: $(TILE_LIB_SS)
-$(TILE_VIEWS)/dfe_tile_tt.lib: $(TILE_LIB_TT)
-$(TILE_VIEWS)/dfe_tile_ff.lib: $(TILE_LIB_FF)
-$(TILE_VIEWS)/dfe_tile_ss.spef: $(TILE_BUILD)/abstract/dfe_tile_ss.spef
-$(TILE_VIEWS)/dfe_tile_ff.spef: $(TILE_BUILD)/abstract/dfe_tile_ff.spef
+$(LANE_VIEWS)/dfe_lane.gds: $(METAL_GDS)
+$(LANE_VIEWS)/dfe_lane.v: $(METAL_RESULTS)/6_final.v
+$(TILE_VIEWS)/dfe_tile.gds: $(SPARE_TILE_GDS)
+$(TILE_VIEWS)/dfe_tile.v: $(SPARE_TILE_NETLIST)
+$(TILE_VIEWS)/dfe_tile.lef: $(SPARE_TILE_LEF)
+$(TILE_VIEWS)/dfe_tile_ss.lib: $(SPARE_TILE_LIB_SS)
+$(TILE_VIEWS)/dfe_tile_tt.lib: $(SPARE_TILE_LIB_TT)
+$(TILE_VIEWS)/dfe_tile_ff.lib: $(SPARE_TILE_LIB_FF)
+$(TILE_VIEWS)/dfe_tile_ss.spef: $(SPARE_TILE_BUILD)/abstract/dfe_tile_ss.spef
+$(TILE_VIEWS)/dfe_tile_ff.spef: $(SPARE_TILE_BUILD)/abstract/dfe_tile_ff.spef
 
 $(VIEW_COPIES):
 	@mkdir -p $(dir $@)
@@ -85,13 +85,13 @@ endef
 
 LANE_VIEW_INPUTS := $(LANE_DB) $(LANE_SDC) flow/common/views.tcl tools/timer.tcl
 
-$(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ss.spef $(LANE_VIEWS)/dfe_lane.lef &: $(LANE_VIEW_INPUTS) $(TILE_LIB_SS)
+$(LANE_VIEWS)/dfe_lane_ss.lib $(LANE_VIEWS)/dfe_lane_ss.spef $(LANE_VIEWS)/dfe_lane.lef &: $(LANE_VIEW_INPUTS) $(SPARE_TILE_LIB_SS)
 	$(call lane_view,ss,$(LANE_VIEWS)/dfe_lane_ss.spef)
 
-$(LANE_VIEWS)/dfe_lane_tt.lib $(VIEWS_WORK)/dfe_lane_tt.spef &: $(LANE_VIEW_INPUTS) $(TILE_LIB_TT)
+$(LANE_VIEWS)/dfe_lane_tt.lib $(VIEWS_WORK)/dfe_lane_tt.spef &: $(LANE_VIEW_INPUTS) $(SPARE_TILE_LIB_TT)
 	$(call lane_view,tt,$(VIEWS_WORK)/dfe_lane_tt.spef)
 
-$(LANE_VIEWS)/dfe_lane_ff.lib $(LANE_VIEWS)/dfe_lane_ff.spef &: $(LANE_VIEW_INPUTS) $(TILE_LIB_FF)
+$(LANE_VIEWS)/dfe_lane_ff.lib $(LANE_VIEWS)/dfe_lane_ff.spef &: $(LANE_VIEW_INPUTS) $(SPARE_TILE_LIB_FF)
 	$(call lane_view,ff,$(LANE_VIEWS)/dfe_lane_ff.spef)
 
 # Constraints of each mode at each corner, written back by the timer
@@ -131,8 +131,8 @@ READBACK_TOLERANCE := 5
 
 dfe_lane_GROUPS := eq_i[*] in raw_i[*] in dec_o[*] out err_o[*] out raw_o[*] out
 dfe_tile_GROUPS := x_i[*] in ov_i[*] in td_i[*] in hyp_i[*] in dec_o[*] out err_o[*] out td_o[*] out map_o[*] out
-dfe_lane_DEF := $(ECO_FINAL_DEF)
-dfe_tile_DEF := $(TILE_FINAL_DEF)
+dfe_lane_DEF := $(METAL_DEF)
+dfe_tile_DEF := $(SPARE_TILE_DEF)
 
 # $(call readback,CELL,ROLE,CORNER)
 readback_sdc = $(if $(filter signoff,$(1)),$(PROJECT)/constraints/$(2).func.sdc,$(VIEWS)/$(2)/$(2)_$(3).func.sdc)
