@@ -2,8 +2,11 @@ Design review
 =============
 
 Faults found in the plan before design work (DR), on a second reading of
-it (S) and in the review of release 1.2's change before it was written (R12),
-each with the case that fails and how the design answers it.
+it (S), and in the reviews of release 1.2's change (R12) and of release
+1.3's spare plan and change (R13) before they were written (R13-7 and
+R13-8 from the review of the registered all-ones term that release 1.3
+took after its first metal-only run), each with the
+case that fails and how the design answers it.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +226,103 @@ each with the case that fails and how the design answers it.
      - Bench run ``interval`` (k kept over a ring reset with no write
        crossing). The crossing case is not simulated, because its outcome
        depends on the crossing latency, which the case generator refuses
+   * - R13-1
+     - The plan rewired the "update" and "hold" pins of the 32 counter
+       gates, taking each D gate to be an AO32. In the routed lane only 18
+       are, update is the inverse of hold (clear or write slot), and several
+       bits take the terms through gates further back. With that rewiring a
+       ``hist_clear`` at a count of 0x0000_1400 leaves 0x0000_1400 (bits 10,
+       12 and 19 are not cleared), and a sample at 0xFFFF_FFFF gives
+       0x9D3C_FFEF.
+     - serious
+     - The counter's next state sees the write slot through a single net.
+       Its four counter loads move to a copy that is also high while the
+       count is full, so every gate behind it holds, and the ``flight``
+       register keeps the old term through a gate of its own. "Full" is the
+       OR chain of bits 30:0 (a function of the count alone) and bit 31,
+       not the neighbouring OR3 that carries hold, which would close a loop,
+       and it is registered (see the release 1.3 section of the
+       specification for why).
+     - Sign-off's equivalence of ``dfe_lane_metal`` with release 1.3's
+       netlist; run ``saturate`` on the routed netlist
+   * - R13-2
+     - The plan's ID fix ORed an address-0x000 decode into bit 0 of the
+       response. The decode ignores the access type, so a ring write to
+       0x000, which is refused with data 0x0000_0002, would answer
+       0x0000_0003. The ``ring`` run makes exactly that write.
+     - serious
+     - The decode is ORed into a term of read-data bit 0's multiplexer, so
+       the response's own selection (read, write, refusal, histogram and
+       coefficient answers) applies to it. The term was found by
+       simulating both netlists with the address and count flops biased,
+       and it has 217 ps of slack at SS, where an OR at the response
+       register missed setup by 18.0 ps.
+     - Sign-off's equivalence; bench run ``ring`` (ID read, refused write
+       to 0x000) on the RTL and both netlists
+   * - R13-3
+     - With 20 clusters spread farthest point first and 8 at the groups'
+       centroids, top cells lay up to 67.2 um from a spare, against the
+       planned 40 um. About 32 clusters (2.06%) would reach 40 um, over
+       the 2% share.
+     - minor
+     - The group clusters are placed first on their own cells, and the
+       other 20 spread and then moved to the middle of the cells they
+       serve. The limits are 60 um for every top cell and 32 um for the
+       control, adaptation, histogram and ring-node cells (measured 55.0
+       and 30.1 um at most).
+     - Reach check of the placed spares (``make spare-lane``), which failed
+       on the first placement
+   * - R13-4
+     - The planned ``saturate`` run forced ``hist_samples``, a name that
+       the netlists do not have, and sign-off's bench may not reach inside
+       the design. At k = 0 a sample enters every fourth word, so 2^32 - 2
+       and 2^32 - 1 last four cycles each and cannot be read over the ring.
+       The model still wrapped and read revision 0x02, so regenerated cases
+       would have failed the right RTL.
+     - serious
+     - ``saturate`` is a check of our own: it forces the count in the RTL
+       and forces each counter flop's D for one edge in a netlist, with
+       ``HIST_INTERVAL`` at 10 so that each count lasts 4,096 words. The
+       model saturates and reads 0x03 before the cases are regenerated.
+     - Run ``saturate`` on the RTL and both netlists (fails on release
+       1.2's RTL); faults of the changed logic
+   * - R13-5
+     - In the tile, 16 clusters spread farthest point first left 249 cells
+       beyond the planned 15 um, the farthest at 17.7 um.
+     - minor
+     - The clusters are moved to the middle of the cells they serve after
+       the spread; the farthest cell is 14.1 um away.
+     - Reach check of the placed spares (``make spare-tile``)
+   * - R13-6
+     - The plan said a ring read returns ``HIST_SAMPLES`` as of the ring
+       slot. It is a plain register, read in the cycle in which the access
+       executes, so a read taken one edge before a write slot returns one
+       sample less than the next ring slot would.
+     - minor
+     - The interface says a read returns the count as it stands when the
+       register block answers the access.
+     - Bench runs ``hist`` and ``interval`` (every ``HIST_SAMPLES`` read
+       against the model)
+   * - R13-7
+     - Neither the RTL assertion ("the count did not change at the edge
+       before a write slot") nor the ``saturate`` run checked the
+       all-ones term itself. With the term cut to bits 30:0, a count of
+       0x7FFF_FFFF holds at the next write slot instead of going to
+       0x8000_0000, and every check passed.
+     - minor
+     - A second assertion holds the registered term equal to the count's
+       all-ones term at every write slot, and ``saturate`` also loads
+       0x7FFF_FFFE and reads 0x7FFF_FFFF and 0x8000_0000. A term that drops
+       one of bits 2 to 30 still shows only at a count that no run
+       reaches; the reviewer's formal proof of the registered form against
+       the combinational one was not added to the project.
+     - Run ``saturate`` (fails with the term cut to bits 30:0); sign-off's
+       equivalence of the layout with release 1.3's netlist
+   * - R13-8
+     - The specification said the assertion holds the count stable at
+       every write slot's edge, but the count changes at that edge; what
+       is held is the edge before. The RTL comment left out the clk reset
+       among the ways the count changes.
+     - minor
+     - Both are reworded.
+     - None needed

@@ -18,7 +18,8 @@ Hand-off views
 
 ``make views`` writes the views of the lane and of its tile from their final
 routed databases into ``build/views/dfe_lane`` and ``build/views/dfe_tile``.
-Nothing there is committed. The lane's netlist keeps the twelve tiles and
+They are release 1.3's: the lane from the metal-only ECO's database and the
+tile with its spare cells. Nothing there is committed. The lane's netlist keeps the twelve tiles and
 the SRAM as instances, so the tile's views go with the lane's. The target
 refuses to run on the placed tile that CI uses (``TILE_VIEW_STAGE`` other
 than ``final``).
@@ -126,6 +127,21 @@ The ring ports, the scan ports and the shift mode are not part of the
 readback. A tile layout inside the lane's GDS that differs from the tile's
 own GDS is reported as a warning only.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells for metal-only fixes, in
+clusters of 14 RVT cells (a scan flop, two each of NAND2, NOR2 and
+inverters, AOI22, OAI22, XOR2, a buffer, a hold buffer and a tie-low and
+tie-high cell; see the specification). Each tile holds 16 clusters and the
+top 28. Every spare is named ``spare_cNN_KIND``. An unused spare has its
+inputs on its cluster's tie-low net ``spare_cNN_tie0`` and its output open,
+and its flop is on no scan chain. Release 1.3's change uses eight spares of
+the top's clusters c01 and c04 (``eco/release_1_3.tcl``), so 384 top spares
+and all 224 of each tile remain. The views and netlists hold the spares as
+cells, and timing sees the unused flops as unclocked registers with a tied
+clock pin.
+
 Clocks
 ------
 
@@ -205,10 +221,13 @@ boundary loop is reported as its own path group, ``boundary_loop``.
 In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz, and in
 functional operation ``scan_en`` must be held at 0. The 16 chains are
 stitched after placement, so their lengths belong to the final layouts
-(runs R9 and L8 for release 1.1, and the ECO's chain file for release 1.2,
-run E1). During shift the SRAM's enable is held off, so its contents are not
-tested by the chains. Release 1.2's four ``HIST_INTERVAL`` flops join chain
-13, just before the flops whose clock leaf they share.
+(runs R9 and L8 for release 1.1, and the chain files that the ECO stages
+write for releases 1.2 and 1.3). During shift the SRAM's enable is held
+off, so its contents are not tested by the chains. Release 1.2's four
+``HIST_INTERVAL`` flops join chain 13, just before the flops whose clock
+leaf they share, and so does release 1.3's ``samples_full`` flop, a spare.
+The other spare flops (16 in each tile, 27 in the top in release 1.3) are
+on no chain; their clock, scan enable, scan input and data are tied low.
 
 .. list-table::
    :header-rows: 1
@@ -216,20 +235,25 @@ tested by the chains. Release 1.2's four ``HIST_INTERVAL`` flops join chain
    * - Chains
      - Flops, release 1.1
      - Flops, release 1.2
+     - Flops, release 1.3
      - Clock
    * - 0 to 11, one through each tile
+     - 2,035 each
      - 2,035 each
      - 2,035 each
      - ``clk``
    * - 12 and 14, the top
      - 842 each
      - 842 each
+     - 842 each
      - ``clk``
    * - 13, the top
      - 842
      - 846
+     - 847
      - ``clk``
    * - 15, the ring node and its synchronizers
+     - 128
      - 128
      - 128
      - ``ring_clk``

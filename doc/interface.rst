@@ -10,10 +10,12 @@ reached over a daisy-chained register ring on ``ring_clk``.
 
 This page gives what is seen at the ports and registers. The arithmetic is
 defined in the specification (:doc:`specification`) and, to the bit, by the
-reference model. For release 1.2 that is ``model/dfe_model.py`` with the
-release patch ``eco/release_1_2.patch`` applied, which the build does in
-``build/dfe_lane_eco/source/``. The file as committed in ``model/`` is release
-1.1's.
+reference model. For release 1.3 that is ``model/dfe_model.py`` with the
+release patches ``eco/release_1_2.patch`` and then ``eco/release_1_3.patch``
+applied, which the build does in ``build/dfe_lane_metal/source/``. Release
+1.2's model is the one with the first patch alone
+(``build/dfe_lane_eco/source/``), and the file as committed in ``model/`` is
+release 1.1's.
 
 Ports
 -----
@@ -271,8 +273,8 @@ address return ``error``.
    * - 0x000
      - ``ID``
      - R
-     - ``0x4446_0000 | N_TAIL << 8 | 0x02``. Bits 7:0 are the revision:
-       0x02 for release 1.2, 0x01 for release 1.1.
+     - ``0x4446_0000 | N_TAIL << 8 | 0x03``. Bits 7:0 are the revision:
+       0x03 for release 1.3, 0x02 for release 1.2, 0x01 for release 1.1.
    * - 0x001
      - ``STATUS``
      - R
@@ -333,7 +335,8 @@ address return ``error``.
    * - 0x00B
      - ``HIST_SAMPLES``
      - R
-     - Samples entered into the histogram since its last sweep.
+     - Samples entered into the histogram since its last sweep, held at
+       2^32 - 1 (see `Histogram`_). Releases 1.2 and 1.1 wrap to 0.
    * - 0x00C
      - ``HIST_INTERVAL``
      - RW
@@ -507,7 +510,11 @@ A sweep writes 0 to all 256 counters, one per cycle, at 256 consecutive
 edges. One runs after reset, at E\ :sub:`0` to E\ :sub:`255`, and one for
 each ``hist_clear`` command, at E\ :sub:`C` to E\ :sub:`C+255`. Samples
 taken before a sweep starts are erased by it. ``HIST_SAMPLES`` returns to
-0 at the start of every sweep, and otherwise counts every entered sample
+0 at the start of every sweep, and otherwise counts every entered sample up
+to 2^32 - 1, where it holds until the next sweep, like the bins. A read of
+``HIST_SAMPLES`` returns the count as it stands in the cycle in which the
+register block answers the access, with every sample entered at an earlier
+edge, and does not wait for a histogram slot. Releases 1.2 and 1.1 count
 modulo 2^32.
 
 Updates follow a four-cycle slot plan: read, increment, write, and one

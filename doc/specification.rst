@@ -958,6 +958,129 @@ of their clock branch. ``eco/README.rst`` gives the steps and
 (9,415 for release 1.1), and after the ECO the top holds 21,739 cells
 (21,160), of which 1,301 are new and 722 of release 1.1's were removed.
 
+Spare cells
+-----------
+
+From release 1.3 both hardened levels carry spare cells, so that a fix
+found after tape-out can be made in the metal layers alone. The spares are
+placed in clusters of 14 cells, all RVT, so neither level's SLVT share can
+rise. The mix follows what the release 1.2 ECO needed (four new scan flops,
+and cones made mostly of AND-OR, OR-AND, inverter and buffer cells) and the
+cells that the two netlists use most, in their smallest drive that still
+drives a short net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 1
+     - a new register (the flow's only scan flop)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating, and AND or OR of inverted flop outputs (every flop has QN
+       only)
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``XOR2x2``
+     - 1
+     - compare and count logic
+   * - ``INVx2``
+     - 2
+     - polarity
+   * - ``BUFx4``
+     - 1
+     - a net with many loads, such as a register bank's enable
+   * - ``HB1xp67``
+     - 1
+     - hold repair, the flow's hold buffer
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster's spares
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a fix, output open
+
+An unused spare has every input on its cluster's tie-low net and its
+output open. The spare flop has D, SI, SE and CLK tied low and is on no
+scan chain until a fix uses it, so the scan check counts it apart. Every
+spare is named ``spare_cNN_KIND`` (``spare_c04_nor2_1``), and a fix takes
+the nearest unused spare of a kind by that name.
+
+The share of each level's logic cells is about 1.5 to 2%. The tile has
+16 clusters (224 cells, 1.71% of its 13,077) and the top 28 clusters
+(392 cells, 1.80% of its 21,739). The clusters are placed by
+``eco/spare_plan.py`` from the routed layout: each of the top's control
+unit (register file and ring port), adaptation unit, histogram and ring
+node first gets two clusters, placed on its own cells so that its farthest
+cell is as near as two clusters allow. The remaining clusters are placed
+farthest point first over all logic cells and then moved to the middle of
+the cells they serve, which shortens the largest distance. The reach of the
+placed spares, from a logic cell to the middle of the nearest cluster, is
+checked after the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Limit (Manhattan)
+     - Largest distance
+   * - Every logic cell of the tile
+     - 15 um
+     - 14.1 um
+   * - Every logic cell of the top
+     - 60 um
+     - 55.0 um
+   * - Control unit, adaptation unit, histogram, ring node
+     - 32 um
+     - 27.1, 30.1, 26.2 and 30.1 um
+
+The top's far cells are repeaters in the channels and the port strips,
+which a fix seldom needs. Thirty-two clusters would bring the top to about
+40 um but exceed the 2% share.
+
+The spares are added by an ECO stage on each level's routed database
+(``eco/spares.tcl``): fillers make way, every existing cell is held in
+place, the spares are legalized on free sites near their targets with one
+site of padding, only the tie nets are routed while every other net is held,
+and fillers come back before the flow's fill, extraction and GDS. The tile
+with spares keeps its pins and abstract exactly (the build compares the LEF
+byte for byte), so the twelve instances in the lane take it without change.
+
+Release 1.3
+-----------
+
+Release 1.3 makes ``HIST_SAMPLES`` hold at 2^32 - 1 instead of wrapping to
+0, as the bins already do, so that the ratio of a bin to the sample count
+stays right once the busiest bin saturates (after about 15.5 s at k = 0).
+A sweep still returns it to 0, and ``ID`` reads revision 0x03. Releases 1.2
+and 1.1 wrap ``HIST_SAMPLES`` to 0.
+
+The count's all-ones term is taken from a register (``samples_full``),
+because the count changes only in a write slot or during a sweep and write
+slots are four edges apart. Taken from the end of the counter's carry
+chain, the term missed setup by 213.6 ps in the routed lane. Two assertions
+in the RTL hold that the count did not change at the edge before a write
+slot and that the registered term equals the all-ones term of the count
+that the slot sees.
+
+The change is made in metal only, on the spare lane: the release 1.2 lane
+with spare cells, on the tile with spare cells. Eight spares of two
+clusters and 20 nets realize it (``eco/release_1_3.tcl``). No cell is
+added, removed, moved or resized, and the layers below M1 are the spare
+lane's. The spare flop holds ``samples_full`` and joins the clock leaf of
+the count's flops and scan chain 13 (847 flops in release 1.3). The
+counter's next state sees the write slot through one net, whose four
+counter loads move to a copy that is also high while ``samples_full`` is
+set, and the ``flight`` register keeps the old term through two spares of
+its own. For revision 0x03, one term of read-data bit 0's multiplexer is
+ORed with the decode of address 0x000. The RTL, model, testbench and cases
+of release 1.3 are the patch ``eco/release_1_3.patch`` on release 1.2's
+patched sources, and ``runs/spares.rst`` keeps the record.
+
 Known risks
 -----------
 

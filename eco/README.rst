@@ -103,3 +103,90 @@ slack against release 1.1.
 boundary loop, skew, SLVT share, layout targets, scan shift, four-state) on
 the ECO layout, and ``make signoff`` runs them on both lane layouts.
 ``runs/eco.rst`` holds the record.
+
+Release 1.3: spare cells and a metal-only change
+================================================
+
+Release 1.3 adds spare cells to the routed tile and to release 1.2's routed
+lane (the spare base), and then makes ``HIST_SAMPLES`` saturate and ``ID``
+read revision 0x03 with those spares and metal alone. The specification
+gives the cluster, the counts and the reach. Releases 1.1 and 1.2 are
+rebuilt as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``spare_plan.py``
+     - Places the clusters from a routed DEF, and measures the reach of the
+       placed spares against a limit (``--measure``).
+   * - ``spares.tcl``
+     - The spare stage on a routed database.
+   * - ``spare.mk``
+     - Make rules of the spare tile (``final-spare-tile``) and the spare
+       lane (``final-spare-lane``), their reach checks and own checks
+       (``checks-spare``).
+   * - ``release_1_3.patch``
+     - Release 1.3's change to the RTL, model, model tests, cases and
+       tests, on release 1.2's patched sources; it adds the ``saturate``
+       test (``tb/saturate/``, ``tests/run_saturate.sh``).
+   * - ``release_1_3.tcl``
+     - The change list: which spares, by kind and nearest gate, and which
+       pins move to which net.
+   * - ``metal.tcl``
+     - The metal-only stage that runs the change list.
+   * - ``base_layers.py``
+     - Compares the layers below M1 of two GDS files, layer by layer.
+   * - ``metal.mk``
+     - Make rules of release 1.3 (``final-metal``, ``saturate``,
+       ``base-layers``, ``checks-metal``, ``spare-pictures``).
+   * - ``design_1_3.json``
+     - Release 1.3's design description for sign-off.
+
+Spare stage
+-----------
+
+``spares.tcl`` runs on a level's ``6_final.odb``. Fillers are removed and
+every cell is held (FIRM). Each cluster's 14 cells start at the cluster's
+target and are placed legally with a site of padding on either side, and
+only the new cells move. The tie nets are the only nets routed: global
+routing is incremental, and every other net is dont_touch for the detailed
+route. Fillers come back, and the flow's fill, extraction, final report and
+GDS merge follow. For the tile, the abstract is then written as before, and
+the build fails if its LEF differs from the start's.
+
+Metal-only stage
+----------------
+
+``metal.tcl`` reads the spare lane's ``6_final.odb`` and sources
+``release_1_3.tcl``. A spare is taken by kind, the nearest unused one
+(all its inputs still on a tie net) to a named gate. Its inputs leave the
+tie net for the design's nets, its output drives a new net, and loads of
+the design move to those nets. A used spare flop takes the clock and scan
+enable of a neighbouring flop and enters the chain before it, and the chain
+file is written again. Only the nets whose pins changed lose their wires and
+are routed again. No cell is created, removed, moved or resized, and
+fillers stay. ``base_layers.py`` then holds the GDS to the spare lane's on
+every layer below M1, after it has found a shape planted on the active
+layer of a copy.
+
+The gates and nets that the change list names were found in the spare
+lane's netlist. The counter's write-slot net and the terms of read-data
+bit 0 were located by simulating the spare lane's netlist and release
+1.3's synthesized netlist side by side, with the count and address flops
+biased towards all ones and all zeros, and by trying each net of the read
+multiplexer's cone as the place of the OR. Sign-off's equivalence check
+then proves the patched layout equal to release 1.3's netlist.
+
+Sign-off
+--------
+
+``signoff/dfe_tile_spare.toml`` and ``signoff/dfe_lane_spare.toml`` sign
+off the spare base with each level's locked limits. Their frozen tables
+start from the tile of run R9 and the lane of run E3 and keep every cell,
+connection and place, the clock tree (the spares' flops listed) and the
+ports and pins. ``signoff/dfe_lane_metal.toml`` starts from the spare lane
+and keeps the places, the base layers, the clock tree (the used spare flop
+listed) and the grid on M8 and M9. The goals are in each file.

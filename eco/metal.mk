@@ -43,13 +43,14 @@ $(METAL_NETLIST): $(METAL_BUILD)/inputs/rtl $(LANE_SYNTH_INPUTS) $(TILE_LIB_SS)
 # Metal-only stage on the spare lane
 # The change list names the gates it rewires and the spares it takes by
 # their kind and the logic they join.
-METAL_STAGE_INPUTS := $(SPARE_LANE_RESULTS)/6_final.odb eco/release_1_3.tcl eco/metal.tcl $(LANE_FLOW)/fastroute.tcl
+METAL_STAGE_INPUTS := $(SPARE_LANE_RESULTS)/6_final.odb $(SPARE_LANE_CHAINS) eco/release_1_3.tcl eco/metal.tcl $(LANE_FLOW)/fastroute.tcl
 
 $(METAL_RESULTS)/5_route.odb: $(METAL_STAGE_INPUTS)
 	@mkdir -p $(METAL_RESULTS) $(METAL_BUILD)/orfs/logs/asap7/dfe_lane/base $(METAL_BUILD)/orfs/reports/asap7/dfe_lane/base
 	rm -f $(METAL_RESULTS)/5_* $(METAL_RESULTS)/6_*
 	METAL_START=$(SPARE_LANE_RESULTS)/6_final.odb METAL_CHANGES=eco/release_1_3.tcl \
 	METAL_REPORT=$(METAL_BUILD)/metal_report.txt METAL_DRC=$(METAL_BUILD)/metal_drc.rpt \
+	METAL_CHAINS_IN=$(SPARE_LANE_CHAINS) METAL_CHAINS_OUT=$(METAL_RESULTS)/scan_chains.txt \
 	METAL_RESULT=$(METAL_RESULTS)/5_route.odb.new FASTROUTE_TCL=$(PROJECT)/$(LANE_FLOW)/fastroute.tcl \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M2 \
 	$(ROUTER_RUN) eco/metal.tcl > $(METAL_BUILD)/metal.log 2>&1 || { tail -30 $(METAL_BUILD)/metal.log; exit 1; }
@@ -68,9 +69,8 @@ $(METAL_DEF): $(METAL_RESULTS)/6_final.odb
 $(METAL_GDS): $(METAL_RESULTS)/6_final.odb
 	cp $(METAL_RESULTS)/6_final.gds $@
 
-$(METAL_CHAINS): $(SPARE_LANE_CHAINS)
-	@mkdir -p $(METAL_BUILD)
-	cp $< $@
+$(METAL_CHAINS): $(METAL_RESULTS)/5_route.odb
+	cp $(METAL_RESULTS)/scan_chains.txt $@
 
 $(METAL_BUILD)/final.png: $(METAL_DEF) $(LANE_FLOW)/picture.tcl
 	LEFS='$(LEFS) $(SPARE_TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) $(LANE_FLOW)/picture.tcl > $(METAL_BUILD)/final_picture.log 2>&1

@@ -94,6 +94,22 @@ proc move_load {name pin net} {
     metal_touch $net
 }
 
+# A used spare flop enters the scan chain just before a flop of its clock
+# branch, and the chain file is written again with the new lengths.
+set chains_in [open $::env(METAL_CHAINS_IN)]
+set chain_lines [split [string trimright [read $chains_in] \n] \n]
+close $chains_in
+
+proc chain_before {spare next} {
+    set shift_in [net_of $next SI]
+    join_input $spare SI $shift_in
+    move_load $next SI [net_of $spare QN]
+    set at [lsearch -exact $::chain_lines $next]
+    if {$at < 0} { error "metal: $next is on no chain" }
+    set ::chain_lines [linsert $::chain_lines $at $spare]
+    metal_note "scan: $spare enters the chain before $next"
+}
+
 if {[info exists ::env(FASTROUTE_TCL)]} { source $::env(FASTROUTE_TCL) }
 global_route -start_incremental
 
@@ -142,6 +158,28 @@ foreach name [dict keys $touched] {
         error "metal: $name has no wires"
     }
 }
+
+# Chain file
+set chains_out [open $::env(METAL_CHAINS_OUT) w]
+set header -1
+set count 0
+set lines {}
+foreach line $chain_lines {
+    if {[string match "chain *" $line]} {
+        if {$header >= 0} { lset lines $header [regsub {\S+$} [lindex $lines $header] $count] }
+        set header [llength $lines]
+        set count 0
+    } else {
+        incr count
+    }
+    lappend lines $line
+}
+lset lines $header [regsub {\S+$} [lindex $lines $header] $count]
+foreach line $lines {
+    if {[string match "chain *" $line]} { metal_note "scan $line" }
+    puts $chains_out $line
+}
+close $chains_out
 
 # Record
 metal_note "spares used: [llength $used]"

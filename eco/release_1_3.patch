@@ -94,20 +94,44 @@ diff -ruN a/model/test_dfe_model.py b/model/test_dfe_model.py
 diff -ruN a/rtl/dfe_histogram.sv b/rtl/dfe_histogram.sv
 --- a/rtl/dfe_histogram.sv
 +++ b/rtl/dfe_histogram.sv
-@@ -148,11 +148,11 @@
+@@ -148,15 +148,35 @@
      end
    end
  
 -  // sample count, wrapping
 +  // sample count, saturating like the bins
++  // The count changes only in a write slot, during a sweep or at reset,
++  // and write slots are four edges apart, so the all-ones term is taken
++  // from a register. This keeps the term off the counter's carry path.
++  logic samples_full;
++
++  always_ff @(posedge clk) begin
++    samples_full <= &hist_samples;
++  end
++
    always_ff @(posedge clk) begin
      if (!rst_n || sweep_now) begin
        hist_samples <= '0;
 -    end else if (write_now) begin
-+    end else if (write_now && hist_samples != '1) begin
++    end else if (write_now && !samples_full) begin
        hist_samples <= hist_samples + 32'd1;
      end
    end
+ 
++  // The registered term is that of the count the write slot sees
++  count_settled: assert property (
++    @(posedge clk) disable iff (rst_n !== 1'b1)
++    write_now |-> $stable(hist_samples)
++  );
++
++  full_term_current: assert property (
++    @(posedge clk) disable iff (rst_n !== 1'b1)
++    write_now |-> samples_full == &hist_samples
++  );
++
+   // Ring access, answered one edge after its slot. The control unit drops
+   // hist_req at the edge after the answer, well before the next ring slot.
+   always_ff @(posedge clk) begin
 diff -ruN a/rtl/dfe_registers.sv b/rtl/dfe_registers.sv
 --- a/rtl/dfe_registers.sv
 +++ b/rtl/dfe_registers.sv
@@ -123,7 +147,7 @@ diff -ruN a/rtl/dfe_registers.sv b/rtl/dfe_registers.sv
 diff -ruN a/tb/saturate/dfe_lane_saturate_tb.sv b/tb/saturate/dfe_lane_saturate_tb.sv
 --- a/tb/saturate/dfe_lane_saturate_tb.sv
 +++ b/tb/saturate/dfe_lane_saturate_tb.sv
-@@ -0,0 +1,385 @@
+@@ -0,0 +1,393 @@
 +`timescale 1ns/1ps
 +
 +// HIST_SAMPLES at and across 2^32 - 1, on the RTL or (with NETLIST defined) a netlist of the lane
@@ -470,6 +494,14 @@ diff -ruN a/tb/saturate/dfe_lane_saturate_tb.sv b/tb/saturate/dfe_lane_saturate_
 +    expect_samples("after word 20480", 1);
 +    wait_cycle(6 * SAMPLE_SPACING + READ_AFTER);
 +    expect_samples("after word 24576", 2);
++
++    // Across bit 31, where an all-ones term short of a high bit would hold
++    load_samples(32'h7FFF_FFFE);
++    expect_samples("after the load", 32'h7FFF_FFFE);
++    wait_cycle(7 * SAMPLE_SPACING + READ_AFTER);
++    expect_samples("after word 28672", 32'h7FFF_FFFF);
++    wait_cycle(8 * SAMPLE_SPACING + READ_AFTER);
++    expect_samples("after word 32768", 32'h8000_0000);
 +
 +    // clk reset from saturation
 +    load_samples(ALL_ONES);

@@ -2,23 +2,31 @@
 # Gate and net names are those of the spare lane's routed database.
 
 # Saturating sample count
-# The counter's next state sees the write slot only through _03360_, which
-# is low in a write slot (slot 2 with an update in flight). Its four counter
-# loads move to a copy that also stays high once every bit is 1, so a full
-# count holds. _08562_ is low when bits 30:0 are all 1, and QN of bit 31 is
-# low when bit 31 is 1. The flight flop keeps the old hold term.
-set full_gate [take_spare nor2 _15246_]
-join_input $full_gate A [net_of _15246_ Y]
-join_input $full_gate B [net_of {u_histogram.hist_samples[31]$_DFFE_PP_} QN]
-set full [drive $full_gate Y eco13_samples_full]
+# A spare flop holds the count's all-ones term (samples_full). _08562_ is
+# low when bits 30:0 are all 1, and QN of bit 31 is low when bit 31 is 1.
+# The counter's next state sees the write slot only through _03360_, low in
+# a write slot (slot 2 with an update in flight), and its four counter
+# loads move to a copy that is also high while samples_full is set, so a
+# full count holds. The flight flop keeps the old hold term.
+set ones_gate [take_spare nor2 _15246_]
+join_input $ones_gate A [net_of _15246_ Y]
+join_input $ones_gate B [net_of {u_histogram.hist_samples[31]$_DFFE_PP_} QN]
+set all_ones [drive $ones_gate Y eco13_samples_all_ones]
 
-set count_gate [take_spare nor2 _10221_]
-join_input $count_gate A [net_of _10221_ Y]
-join_input $count_gate B $full
-set count [drive $count_gate Y eco13_samples_count]
+set full_flop [take_spare sdfh _15246_]
+join_input $full_flop D $all_ones
+join_input $full_flop CLK [net_of {u_histogram.hist_samples[31]$_DFFE_PP_} CLK]
+join_input $full_flop SE [net_of {u_histogram.hist_samples[31]$_DFFE_PP_} SE]
+drive $full_flop QN eco13_samples_full_n
+chain_before $full_flop {u_histogram.hist_samples[31]$_DFFE_PP_}
 
-set idle_gate [take_spare inv _10221_]
-join_input $idle_gate A $count
+set slot_inv [take_spare inv _10221_]
+join_input $slot_inv A [net_of _10221_ Y]
+set write_slot [drive $slot_inv Y eco13_write_slot]
+
+set idle_gate [take_spare nand2 _10221_]
+join_input $idle_gate A $write_slot
+join_input $idle_gate B [net_of $full_flop QN]
 set idle [drive $idle_gate Y eco13_samples_idle]
 
 set flight_gate [take_spare nand2 _16378_]
@@ -36,26 +44,16 @@ foreach {gate pin} {_15122_ B _15162_ C _15170_ C remap148657 A} {
 }
 
 # Revision 0x03
-# Bit 0 of the response register also rises for a register read of address
-# 0x000: net151538 is low for that address, _07548_ is low when no earlier
-# branch of the response mux answers, and net151548 is high when the port
-# executes an access that the register block answers.
-set select_gate [take_spare nor2 _14232_]
-join_input $select_gate A [net_of rebuffer152150 Y]
-join_input $select_gate B [net_of _14232_ Y]
-set id_select [drive $select_gate Y eco13_id_select]
+# Bit 0 of the register block's read data rises for address 0x000.
+# eco__07652_ is a term of that bit's read multiplexer with one load, off
+# the critical path, and net151538 is low for address 0x000, so the OR of
+# the two gives release 1.3's read data.
+set term_inv [take_spare inv eco__14440_]
+join_input $term_inv A [net_of eco__14440_ Y]
+set term_n [drive $term_inv Y eco13_read0_term_n]
 
-set read_gate [take_spare nand2 rebuffer152160]
-join_input $read_gate A $id_select
-join_input $read_gate B [net_of rebuffer152160 Y]
-set id_read_n [drive $read_gate Y eco13_id_read_n]
-
-set data_inv [take_spare inv eco__14454_]
-join_input $data_inv A [net_of eco__14454_ Y]
-set data_n [drive $data_inv Y eco13_response0_n]
-
-set bit_gate [take_spare nand2 eco__14454_]
-join_input $bit_gate A $id_read_n
-join_input $bit_gate B $data_n
-set bit0 [drive $bit_gate Y eco13_response0]
-move_load {u_control.u_port.cross_rdata[0]$_DFFE_PP_} D $bit0
+set term_gate [take_spare nand2 eco__14440_]
+join_input $term_gate A $term_n
+join_input $term_gate B [net_of rebuffer152150 Y]
+set term [drive $term_gate Y eco13_read0_term]
+move_load eco__14441_ D $term

@@ -18,10 +18,14 @@ gds = "build/dfe_lane_metal/final.gds"
 start = "build/dfe_lane_spare/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["spare_c01_sdfh"]
+reason = "the spare flop that holds samples_full joins the clock leaf of the count's flops (eco/release_1_3.tcl)"
 
-# Nothing is added, removed, moved or resized. The change list rewires 20
-# nets (the tie nets of three clusters, the nets of nine spares and the
-# nets whose loads move). The router may touch one neighbour per net.
+# Nothing is added, removed, moved or resized. The change list uses eight
+# spares of two clusters and rewires 20 nets: the two clusters' tie nets,
+# eight new nets, and ten nets that gain or lose a load (eco/release_1_3.tcl
+# names them, build/dfe_lane_metal/metal_report.txt lists them). The router
+# may touch one neighbour per net.
 [[goal]]
 figure = "cells_added"
 max = 0

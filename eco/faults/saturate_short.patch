@@ -2,12 +2,12 @@ deliberate test bug: HIST_SAMPLES holds one short of 2^32 - 1
 
 --- a/eco/release_1_3.patch
 +++ b/eco/release_1_3.patch
-@@ -104,7 +104,7 @@
-      if (!rst_n || sweep_now) begin
-        hist_samples <= '0;
- -    end else if (write_now) begin
--+    end else if (write_now && hist_samples != '1) begin
-++    end else if (write_now && hist_samples != 32'hFFFF_FFFE) begin
-        hist_samples <= hist_samples + 32'd1;
-      end
-    end
+@@ -106,7 +106,7 @@
+ +  logic samples_full;
+ +
+ +  always_ff @(posedge clk) begin
+-+    samples_full <= &hist_samples;
+++    samples_full <= hist_samples == 32'hFFFF_FFFE;
+ +  end
+ +
+    always_ff @(posedge clk) begin
