@@ -46,6 +46,16 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
+# Slack against the spare lane (run U2: setup +23.4 ps at SS, hold +8.1 ps
+# at FF), at most 2 ps worse
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0214
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0061
+
 # Faults in the changed logic. The ID revision is read by the bench's ring
 # run. No bench run comes near 2^32 samples, so the two saturation faults
 # are caught by the project's own saturate test, which forces the count.
