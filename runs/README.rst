@@ -395,6 +395,111 @@ deck's count. The commit is the one whose files made the run.
      - as R9, N1 and E3
      - e8a12c9
 
+   * - T1
+     - tile with spares, first plan (farthest point first)
+     - spare stage to GDS, whole sign-off (FAIL: goal ``cells_added``
+       208 against 224)
+     - +19.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,301 (with taps)
+     - 2,063.2
+     - files before d62ae76
+   * - T2
+     - tile with spares, clusters moved to the middle of their cells
+     - whole sign-off (PASS), recorded
+     - +19.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,301 (with taps)
+     - 2,063.2
+     - d62ae76
+   * - T3
+     - T2's layout, rebuilt after ``tools/tools.mk`` changed (same DEF)
+     - whole sign-off (PASS), recorded
+     - +19.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 13,301 (with taps)
+     - 2,063.2
+     - ebf3d98
+   * - U1
+     - lane with spares on release 1.2 (E3)
+     - spare stage to GDS, whole sign-off stopped (the tile's views were
+       remade under it)
+     -
+     -
+     -
+     -
+     -
+     - 22,131 (top)
+     -
+     - files before d62ae76
+   * - U2
+     - lane with spares, second plan
+     - whole sign-off (FAIL: ``levels``, the tile's GDS rewritten after
+       T2; goal ``nets_rerouted`` 253 against 56)
+     - +23.4 (top); +12.5 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     - 2,920.6 (top)
+     - d28ddbe
+   * - U3
+     - U2's layout, goal 260
+     - whole sign-off (PASS), recorded, own checks
+     - +23.4 (top); +12.5 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     - 2,920.6 (top)
+     - ebf3d98
+   * - X1
+     - release 1.3 in metal, all-ones term from the carry chain
+     - metal-only stage to GDS, sign-off's equiv, frozen, structure
+       (PASS); own flat timing (FAIL)
+     - -213.6 flat
+     - -4,604.3 flat
+     - +7.4 flat
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     -
+     - files before e63ff11
+   * - X2
+     - all-ones term from a spare flop, revision bit at the response
+       register
+     - as X1
+     - -18.0 flat
+     - -18.0 flat
+     - +7.4 flat
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     -
+     - files before e63ff11
+   * - X3
+     - revision bit in the read multiplexer
+     - whole sign-off (PASS), recorded, own checks, base layers
+     - +22.6 (top); +12.5 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     - 2,920.6 (top)
+     - ebf3d98
+
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
 of the makefile, since mended; :doc:`closure`): 11,827 cells where R7 has
@@ -421,8 +526,12 @@ Records
   views`` runs from a clean checkout.
 - :doc:`eco` makes release 1.2 as an ECO on release 1.1's lane (N1, E0 to
   E3) and holds the closing ``make signoff`` of both releases (M6).
+- :doc:`spares` adds spare cells to both levels (T1 to T3, U1 to U3) and
+  makes release 1.3 in metal on them (X1 to X3), and holds the closing
+  ``make signoff`` of all three releases (M7).
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the
-flow's picture script of its level. ``lane_small.png`` is ``lane_final.png``
+flow's picture script of its level. ``spares_lane.png`` (X3) and
+``spares_tile.png`` (T3) mark the spare cells (``make spare-pictures``). ``lane_small.png`` is ``lane_final.png``
 scaled to 1,000 pixels wide (``convert -resize 1000x``) for the README.

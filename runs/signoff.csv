@@ -33,6 +33,40 @@ dfe_lane_eco,setup_slack_ns,0.023445
 dfe_lane_eco,synth_cells,9522
 dfe_lane_eco,timed_endpoints,14772
 dfe_lane_eco,wire_length_um,470483
+dfe_lane_metal,bench_cycles,12129
+dfe_lane_metal,bench_latency_cycles,10
+dfe_lane_metal,bench_raw_latency_cycles,2
+dfe_lane_metal,bench_symbols_per_cycle,48
+dfe_lane_metal,cell_area_um2,2920.61
+dfe_lane_metal,core_area_um2,63894.3
+dfe_lane_metal,die_area_um2,63894.3
+dfe_lane_metal,excepted_endpoints,3530
+dfe_lane_metal,exceptions,30
+dfe_lane_metal,hold_slack_ns,0.008132
+dfe_lane_metal,max_delays_ns,14.9033
+dfe_lane_metal,period_ns,0.9033
+dfe_lane_metal,power_mw,111.702
+dfe_lane_metal,setup_slack_ns,0.022616
+dfe_lane_metal,synth_cells,9576
+dfe_lane_metal,timed_endpoints,14776
+dfe_lane_metal,wire_length_um,470889
+dfe_lane_spare,bench_cycles,12129
+dfe_lane_spare,bench_latency_cycles,10
+dfe_lane_spare,bench_raw_latency_cycles,2
+dfe_lane_spare,bench_symbols_per_cycle,48
+dfe_lane_spare,cell_area_um2,2920.61
+dfe_lane_spare,core_area_um2,63894.3
+dfe_lane_spare,die_area_um2,63894.3
+dfe_lane_spare,excepted_endpoints,3530
+dfe_lane_spare,exceptions,30
+dfe_lane_spare,hold_slack_ns,0.008132
+dfe_lane_spare,max_delays_ns,14.9033
+dfe_lane_spare,period_ns,0.9033
+dfe_lane_spare,power_mw,111.697
+dfe_lane_spare,setup_slack_ns,0.023409
+dfe_lane_spare,synth_cells,9522
+dfe_lane_spare,timed_endpoints,14772
+dfe_lane_spare,wire_length_um,470735
 dfe_tile,bench_cycles,12129
 dfe_tile,bench_latency_cycles,10
 dfe_tile,bench_raw_latency_cycles,2
@@ -49,3 +83,19 @@ dfe_tile,setup_slack_ns,0.019128
 dfe_tile,synth_cells,11895
 dfe_tile,timed_endpoints,10420
 dfe_tile,wire_length_um,67389.9
+dfe_tile_spare,bench_cycles,12129
+dfe_tile_spare,bench_latency_cycles,10
+dfe_tile_spare,bench_raw_latency_cycles,2
+dfe_tile_spare,bench_symbols_per_cycle,48
+dfe_tile_spare,cell_area_um2,2063.2
+dfe_tile_spare,core_area_um2,3291.58
+dfe_tile_spare,die_area_um2,3421.05
+dfe_tile_spare,excepted_endpoints,0
+dfe_tile_spare,exceptions,1
+dfe_tile_spare,hold_slack_ns,0.007205
+dfe_tile_spare,period_ns,0.9033
+dfe_tile_spare,power_mw,7.3784
+dfe_tile_spare,setup_slack_ns,0.019144
+dfe_tile_spare,synth_cells,11895
+dfe_tile_spare,timed_endpoints,10420
+dfe_tile_spare,wire_length_um,67536.9
