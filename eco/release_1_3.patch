@@ -544,7 +544,7 @@ diff -ruN a/tb/saturate/dfe_lane_saturate_tb.sv b/tb/saturate/dfe_lane_saturate_
 diff -ruN a/tests/README.rst b/tests/README.rst
 --- a/tests/README.rst
 +++ b/tests/README.rst
-@@ -172,6 +172,62 @@
+@@ -172,6 +172,65 @@
  workload's measured latency of 10 cycles is within the bound of 11. DR-12
  concerns cell counts.
  
@@ -594,6 +594,8 @@ diff -ruN a/tests/README.rst b/tests/README.rst
 +     - 0
 +   * - Words 20480 and 24576 counted
 +     - 1, then 2
++   * - Load 0x7FFFFFFE, then words 28672 and 32768 counted
++     - 0x7FFFFFFF, then 0x80000000
 +   * - Load 2^32 - 1, then a ``rst_n`` reset, first access after it
 +     - 0, and ``HIST_INTERVAL`` reads 0
 +   * - k = 0 after the reset (about 460)
@@ -602,12 +604,13 @@ diff -ruN a/tests/README.rst b/tests/README.rst
 +
 +``ID`` is read after reset and at saturation and must be 0x4446_1303.
 +The clear and the reset come while every bit of the count is 1, so a bit
-+that either of them fails to reset shows in the read after it.
++that either of them fails to reset shows in the read after it. The step
++across bit 31 shows an all-ones term that leaves out the top bit.
 +
  Not covered
  -----------
  
-@@ -181,6 +237,9 @@
+@@ -181,6 +240,9 @@
    sampled its request. Whether that write is applied is not defined, so the
    result cannot be checked.
  - Scan shift. Only ``scan_en`` = 0 is driven.

@@ -479,7 +479,9 @@ deck's count. The commit is the one whose files made the run.
    * - X2
      - all-ones term from a spare flop, revision bit at the response
        register
-     - as X1
+     - metal-only stage to GDS, sign-off's equiv and structure (PASS),
+       frozen (PASS once the used spare flop was listed); own flat
+       timing (FAIL)
      - -18.0 flat
      - -18.0 flat
      - +7.4 flat

@@ -76,9 +76,9 @@ the plan now places the group clusters first on their own cells and moves
 the spread clusters to the middle of the cells they serve. The reach check
 failed on the first placement and passes on this one.
 
-Runs T1 and T2 were the tile's first whole sign-offs: T1 failed only the
-``cells_added`` goal (208 against 224), and T2 passed after the goal was
-corrected. A rebuild then remade the tile's GDS with identical content
+Runs T1 and T2 were the tile's first whole sign-offs: T1 failed the
+``cells_added`` goal (208 against 224) and ``record`` (no row yet), and T2
+passed after the goal was corrected, with ``--record``. A rebuild then remade the tile's GDS with identical content
 but a new file (``tools/tools.mk``, an input of every synthesis, had
 changed), so T3 signed off the rebuilt file. Run U1 was stopped when the
 tile's views were remade under it; U2 ran whole but failed ``levels``
