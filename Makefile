@@ -258,7 +258,7 @@ signoff-1.3:
 	$(MAKE) final-spare-lane || exit 1; \
 	$(SIGNOFF_RUN) signoff/dfe_lane_spare.toml || status=1; \
 	$(MAKE) -k checks-spare || status=1; \
-	$(MAKE) final-metal metal-source || exit 1; \
+	$(MAKE) final-metal metal-source synth-metal || exit 1; \
 	$(SIGNOFF_RUN) signoff/dfe_lane_metal.toml || status=1; \
 	$(MAKE) -k checks-metal || status=1; \
 	exit $$status
