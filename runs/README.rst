@@ -501,6 +501,31 @@ deck's count. The commit is the one whose files made the run.
      - 22,131 (top)
      - 2,920.6 (top)
      - ebf3d98
+   * - M7
+     - all three releases, ``make signoff`` and ``make views
+       views-readback`` from a clean checkout of 4fbe50f
+     - GDS, six whole sign-offs (five PASS; ``dfe_lane_metal`` FAIL on
+       a missing synthesized netlist), own checks on four lane layouts,
+       views readback (PASS)
+     - as R9, N1, E3, T3, U3 and X3
+     - 0
+     - as R9, N1, E3, T3, U3 and X3
+     - as before
+     - 0
+     - as before
+     - as before
+     - 4fbe50f
+   * - M7b
+     - M7's build with commit a5472f5 and ``make synth-metal``
+     - whole sign-off of ``dfe_lane_metal`` (PASS, record compared)
+     - +22.6 (top)
+     - 0
+     - +8.1 (top)
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     - 2,920.6 (top)
+     - a5472f5
 
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault

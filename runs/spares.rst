@@ -322,6 +322,44 @@ checks-eco``, ``make checks-spare`` and ``make checks-metal``.
      - PASS
      - PASS
 
+Closing run
+-----------
+
+``make signoff`` and then ``make views views-readback`` ran on a fresh
+clone of commit 4fbe50f with an empty HOME, 8 threads and an empty
+``build/`` (M7; no lock folder beside the clone, so ``lock`` is not
+applicable there). ``make signoff`` took 137 minutes and gave SIGNOFF PASS
+at five configurations, with ``record`` comparing each with
+``signoff.csv``, and every own check passed on all four lane layouts
+(``checks``, ``checks-eco``, ``checks-spare``, ``checks-metal`` with
+``saturate``) and the base-layer check. It failed ``dfe_lane_metal``::
+
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/dfe_lane_metal/synth/dfe_lane.v
+   ERROR equiv        0 of 1 items passed, 49 s
+   ERROR gatesim      10 of 11 items passed, 317 s
+   FAIL  record       17 of 18 items passed, 0 s
+   SIGNOFF FAIL dfe_lane_metal (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: lock, antenna, rebuilt
+
+The metal-only stage does not need release 1.3's synthesized netlist, and
+the checks that do ran after the sign-off, so the file did not exist yet:
+a gap of the makefile, not of the layout. Commit a5472f5 makes
+``signoff-1.3`` build it first. In the same clone, updated to a5472f5,
+``make synth-metal`` and a whole sign-off of ``dfe_lane_metal`` then gave
+SIGNOFF PASS, with ``record`` comparing every figure with ``signoff.csv`` (M7b)::
+
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  gatesim      20 of 20 items passed, 440 s
+   PASS  faults       3 of 3 items passed, 137 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dfe_lane_metal: 31 passed; not applicable: lock, antenna, rebuilt
+
+That sign-off took 33 minutes, beside a CI run of a5472f5 on a clean clone
+(17.5 minutes, exit 0). In M7, ``make views views-readback`` built release
+1.3's views and read them back (``views readback: PASS (0 problems)``). A
+whole ``make signoff`` from a clean checkout of a5472f5 was not run.
+
 What was not run
 ----------------
 
