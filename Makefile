@@ -199,6 +199,7 @@ ci-function:
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco_function
 	$(MAKE) metal-source
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_metal.toml --only lock,design,bench --out $(SIGNOFF_CI)/metal_function
+	$(MAKE) prove-samples
 
 ci-layout:
 	$(MAKE) ci-tile equiv-tile check-tile abstract-tile

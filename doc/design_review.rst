@@ -313,11 +313,15 @@ case that fails and how the design answers it.
      - A second assertion holds the registered term equal to the count's
        all-ones term at every write slot, and ``saturate`` also loads
        0x7FFF_FFFE and reads 0x7FFF_FFFF and 0x8000_0000. A term that drops
-       one of bits 2 to 30 still shows only at a count that no run
-       reaches; the reviewer's formal proof of the registered form against
-       the combinational one was not added to the project.
-     - Run ``saturate`` (fails with the term cut to bits 30:0); sign-off's
-       equivalence of the layout with release 1.3's netlist
+       one of bits 2 to 30 shows in no simulation, since no run reaches
+       such a count; ``make prove-samples`` proves the count's next state
+       and the registered term for every count by induction on the
+       histogram unit. The reviewer's own proof (registered against
+       combinational form) is not in the project.
+     - Run ``saturate`` (fails with the term cut to bits 30:0);
+       ``make prove-samples`` (refuses six mutants, two of them a term
+       without bit 5 or bit 30); sign-off's equivalence of the layout with
+       release 1.3's netlist
    * - R13-8
      - The specification said the assertion holds the count stable at
        every write slot's edge, but the count changes at that edge; what

@@ -141,7 +141,12 @@ rebuilt as before.
      - Compares the layers below M1 of two GDS files, layer by layer.
    * - ``metal.mk``
      - Make rules of release 1.3 (``final-metal``, ``saturate``,
-       ``base-layers``, ``checks-metal``, ``spare-pictures``).
+       ``prove-samples``, ``base-layers``, ``checks-metal``,
+       ``spare-pictures``).
+   * - ``formal/prove_samples.py``, ``formal/samples_props.sv``,
+       ``formal/cell_stubs.sv``
+     - Proof of ``HIST_SAMPLES`` on release 1.3's RTL (below), its
+       properties, and stand-ins for the clock-gate cell and the SRAM.
    * - ``design_1_3.json``
      - Release 1.3's design description for sign-off.
 
@@ -179,6 +184,35 @@ bit 0 were located by simulating the spare lane's netlist and release
 biased towards all ones and all zeros, and by trying each net of the read
 multiplexer's cone as the place of the OR. Sign-off's equivalence check
 then proves the patched layout equal to release 1.3's netlist.
+
+Proof of the count
+------------------
+
+The ``saturate`` test forces the count to a few values near 2^32 - 1; a
+fault of the all-ones term at any other count shows in no simulation.
+``make prove-samples`` (run by ``checks-metal`` and by CI) therefore proves,
+with SymbiYosys by k-induction at depth 10 on the histogram unit of release
+1.3's RTL, that in every reachable state:
+
+- reset or a sweep at an edge gives a count of 0 at the next;
+- a write slot below 2^32 - 1 adds one, and at 2^32 - 1 or with no write
+  slot the count holds;
+- at each write slot the count equals that of the edge before and the
+  registered term equals the count's all-ones term (the RTL's assertions
+  ``count_settled`` and ``full_term_current``, restated, since the Verilog
+  reader here does not take their SVA; the script cuts them from its copy
+  and fails if either is missing).
+
+The only assumption is reset at the first edge. The SRAM's read data are
+free at every edge and the clock gate passes the clock: the count depends
+on neither. What a write slot is (a sample accepted, read and incremented)
+is not part of the proof; the bench checks it against the model. The
+script then applies six mutants of the change to its copy (a term without
+bit 5, without bit 30, holding at 2^32 - 2, still wrapping, a sweep that
+keeps the count, a count on every slot of a sample in flight) and passes
+only if none is proved and the prover names the property each one breaks.
+Only a proof by induction passes; a failed step, an error, a time-out or a
+model with fewer assertions than the properties fails.
 
 Sign-off
 --------

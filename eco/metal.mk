@@ -92,7 +92,7 @@ $(METAL_BUILD)/base_layers.txt: $(SPARE_LANE_GDS) $(METAL_GDS) eco/base_layers.p
 
 # The project's own checks on release 1.3's lane
 checks-metal: final-metal final-spare-tile
-	$(MAKE) saturate
+	$(MAKE) saturate prove-samples
 	$(MAKE) checks CHECKS=$(BUILD)/checks/metal $(SPARE_CHECK_TILE) LANE_LAYOUT=$(METAL_DEF) \
 	    LANE_SPEF=$(METAL_RESULTS)/6_final.spef LANE_CHAINS=$(METAL_CHAINS) \
 	    CHECK_LANE_RTL='$(addprefix build/dfe_lane_metal/source/,$(LANE_RTL))' CHECK_LANE_NETLIST=$(METAL_NETLIST)
@@ -119,6 +119,15 @@ $(SPARE_TILE_BUILD)/spares.png: $(SPARE_TILE_DEF) eco/spare_picture.tcl
 
 $(METAL_BUILD)/spares.png: $(METAL_DEF) $(METAL_BUILD)/metal_report.txt eco/spare_picture.tcl
 	$(call spare_picture,$(LEFS) $(SPARE_TILE_LEF) $(LANE_RAM_LEF),$<,$(METAL_BUILD),3000,$(METAL_BUILD)/metal_report.txt)
+
+# Proof of HIST_SAMPLES's next state on release 1.3's RTL (every count,
+# not only those the saturate test forces), then the same proof on six
+# mutants of the change, each of which must be refused
+.PHONY: prove-samples
+
+prove-samples: $(METAL_SOURCE)/applied
+	python3 eco/formal/prove_samples.py --rtl $(METAL_SOURCE)/rtl --work $(METAL_BUILD)/prove
+	python3 eco/formal/prove_samples.py --rtl $(METAL_SOURCE)/rtl --work $(METAL_BUILD)/prove --mutants
 
 # HIST_SAMPLES across 2^32 - 1, on release 1.3's RTL and on its two
 # netlists (synthesized, and the metal ECO's layout with the spare tile)
