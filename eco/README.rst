@@ -192,7 +192,8 @@ The ``saturate`` test forces the count to a few values near 2^32 - 1; a
 fault of the all-ones term at any other count shows in no simulation.
 ``make prove-samples`` (run by ``checks-metal`` and by CI) therefore proves,
 with SymbiYosys by k-induction at depth 10 on the histogram unit of release
-1.3's RTL, that in every reachable state:
+1.3's RTL (SBY 0.68, Yosys 0.69 with ``read_slang``, Yices 2.7.0, about a
+second), that in every reachable state:
 
 - reset or a sweep at an edge gives a count of 0 at the next;
 - a write slot below 2^32 - 1 adds one, and at 2^32 - 1 or with no write

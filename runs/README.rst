@@ -526,6 +526,20 @@ deck's count. The commit is the one whose files made the run.
      - 22,131 (top)
      - 2,920.6 (top)
      - a5472f5
+   * - M8
+     - all three releases, ``make signoff`` and ``make views
+       views-readback`` from a clean checkout of 96aad3c
+     - GDS, six whole sign-offs (all PASS, record compared), own checks
+       on four lane layouts, base layers, views readback (PASS); final
+       DEFs equal to R9, N1, E3, T3, U3 and X3
+     - as R9, N1, E3, T3, U3 and X3
+     - 0
+     - as R9, N1, E3, T3, U3 and X3
+     - as before
+     - 0
+     - as before
+     - as before
+     - 96aad3c
 
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
@@ -555,7 +569,8 @@ Records
   E3) and holds the closing ``make signoff`` of both releases (M6).
 - :doc:`spares` adds spare cells to both levels (T1 to T3, U1 to U3) and
   makes release 1.3 in metal on them (X1 to X3), and holds the closing
-  ``make signoff`` of all three releases (M7).
+  ``make signoff`` runs of all three releases (M7, M8) and the proof of
+  the count.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the

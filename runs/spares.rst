@@ -357,16 +357,68 @@ SIGNOFF PASS, with ``record`` comparing every figure with ``signoff.csv`` (M7b):
 
 That sign-off took 33 minutes, beside a CI run of a5472f5 on a clean clone
 (17.5 minutes, exit 0). In M7, ``make views views-readback`` built release
-1.3's views and read them back (``views readback: PASS (0 problems)``). A
-whole ``make signoff`` from a clean checkout of a5472f5 was not run.
+1.3's views and read them back (``views readback: PASS (0 problems)``).
+
+``make signoff`` and ``make views views-readback`` then ran again on a
+fresh clone of commit 96aad3c (a5472f5 with records only) in the same way
+(M8: empty HOME, 8 threads, ``SIGNOFF_JOBS=8``, empty ``build/``).
+``make signoff`` took 142 minutes and exited 0, with SIGNOFF PASS at all
+six configurations, ``record`` comparing each with ``signoff.csv``::
+
+   SIGNOFF PASS dfe_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfe_lane: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dfe_lane_eco: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS dfe_tile_spare: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfe_lane_spare: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   BASE LAYERS SAME on all 15 layers
+   SIGNOFF PASS dfe_lane_metal: 31 passed; not applicable: lock, antenna, rebuilt
+
+Every own check passed on the four lane layouts (``checks``,
+``checks-eco``, ``checks-spare``, ``checks-metal``; ``make signoff`` fails
+on any of them), with ``saturate rtl: PASS`` and ``saturate netlist:
+PASS`` for both netlists. The six final DEFs are byte for byte those of
+runs R9, N1, E3, T3, U3 and X3 in the working build. ``make views
+views-readback`` built release 1.3's views and read them back in under a
+minute (``views readback: PASS (0 problems)``). ``lock`` is not applicable
+in a clone, as in M7.
+
+The proof of the count (``make prove-samples``, below) came after M8, in
+commit 7607784; it is part of ``checks-metal`` and CI from that commit on,
+and ran alone on the working build and in CI, not in M8.
+
+Proof of the count
+------------------
+
+``saturate`` forces a few counts near 2^32 - 1, so a fault of the all-ones
+term at any other count shows in no simulation. ``make prove-samples``
+proves the count's next state and the registered term for every count, by
+induction on release 1.3's histogram unit (``eco/README.rst``), and then
+refuses six mutants of the change. On the working build at commit 7607784::
+
+   PROVE PASS: 5 properties of HIST_SAMPLES proved by k-induction at depth 10
+   drops_bit_5          refused   UNKNOWN, property full_term (the all-ones term leaves out bit 5)
+   drops_bit_30         refused   UNKNOWN, property full_term (the all-ones term leaves out bit 30)
+   saturate_short       refused   UNKNOWN, property full_term (the count holds at 2^32 - 2)
+   still_wrapping       refused   UNKNOWN, property hold (the count wraps to 0 as in release 1.2)
+   sweep_keeps_count    refused   UNKNOWN, property clear (a sweep no longer clears the count)
+   counts_every_slot    refused   UNKNOWN, property hold (the count takes any slot of a sample in flight)
+   MUTANTS PASS: 6 of 6 mutants not proved
+
+A mutant is refused when the induction step fails on a named property
+(UNKNOWN: no proof at depth 10). A counterexample from reset needs more
+than the base case's 10 edges (the sweep after reset alone takes 256), and
+for the first four about 2^32 write slots. On release 1.2's RTL the proof fails at once
+(``PROVE FAIL: the RTL's assertion count_settled was found 0 times``).
 
 What was not run
 ----------------
 
 - The reviewer's formal proof that the registered term equals the
-  combinational one was run in the review, not added to the project. A term
-  that drops one of bits 2 to 30 shows only at a count that no run
-  reaches.
+  combinational one was run in the review, not added to the project; the
+  project's own proof (``make prove-samples``) holds the count and the
+  registered term at every count instead. What a write slot is (a sample
+  accepted, read and incremented) is outside that proof and is checked by
+  the bench against the model.
 - No gate-level fault of the changed cone was simulated; the netlists are
   proved equal to release 1.3's netlist instead.
 - The top's spare stage changed the wires of 225 untouched nets (above).
