@@ -384,7 +384,9 @@ in a clone, as in M7.
 
 The proof of the count (``make prove-samples``, below) came after M8, in
 commit 7607784; it is part of ``checks-metal`` and CI from that commit on,
-and ran alone on the working build and in CI, not in M8.
+and ran alone on the working build and in CI, not in M8. CI (``make ci``,
+empty HOME) passed on a clean clone of 7607784 in 14.3 minutes, with
+``PROVE PASS`` and ``MUTANTS PASS: 6 of 6 mutants not proved``.
 
 Proof of the count
 ------------------
