@@ -17,12 +17,34 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the lane and of its tile from their final
-routed databases into ``build/views/dfe_lane`` and ``build/views/dfe_tile``.
-They are release 1.3's: the lane from the metal-only ECO's database and the
-tile with its spare cells. Nothing there is committed. The lane's netlist keeps the twelve tiles and
-the SRAM as instances, so the tile's views go with the lane's. The target
-refuses to run on the placed tile that CI uses (``TILE_VIEW_STAGE`` other
-than ``final``).
+routed databases, for each speed grade in a folder of its own. Nothing there
+is committed. The lane's netlist keeps the twelve tiles and the SRAM as
+instances, so the tile's views go with the lane's. The target refuses to run
+on the placed tile that CI uses (``TILE_VIEW_STAGE`` other than ``final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Grade
+     - Views
+     - Built from
+   * - 1.3
+     - ``build/views/dfe_lane``, ``build/views/dfe_tile``
+     - Release 1.3: the metal-only ECO's lane (``build/dfe_lane_metal``)
+       and the tile with its spare cells (``build/dfe_tile_spare``), with
+       ``constraints/dfe_lane.*.sdc`` and ``constraints/dfe_tile.*.sdc``
+   * - g56
+     - ``build/views/g56/dfe_lane``, ``build/views/g56/dfe_tile``
+     - The 56 GBd grade: ``build/dfe_lane_g56`` and ``build/dfe_tile_g56``,
+       with ``constraints/dfe_lane_g56.*.sdc`` and
+       ``constraints/dfe_tile_g56.*.sdc``
+
+``make views-1.3`` and ``make views-g56`` build one grade alone. Both grades
+come from one set of rules in ``scripts/views.mk``, and the folders of a
+grade are make variables (``g56_dfe_tile_BUILD``, ``g56_dfe_lane_BUILD``,
+``g56_dfe_tile_SDC``, ``g56_dfe_lane_SDC`` and ``VIEWS``), which can be set
+on the command line.
 
 .. list-table::
    :header-rows: 1
@@ -42,15 +64,25 @@ than ``final``).
        database: outline, signal pins, ``VDD`` and ``VSS`` pins, and a
        blockage over the whole block on every layer in use (M1 to M9 for
        the lane, M1 to M5 for the tile).
-   * - Liberty
+   * - Liberty, functional mode
      - ``dfe_lane_ss.lib``, ``_tt``, ``_ff`` and the tile's three
      - ``write_timing_model``, one session for each corner with only that
-       corner's cell libraries (for the lane also the tile's view of the
-       same corner and the SRAM's view). The parasitics are extracted,
-       written as SPEF and read back first. The constraints are the
-       committed functional SDC without its ``set_driving_cell`` lines,
+       corner's cell libraries (for the lane also the tile's functional
+       view of the same corner and the SRAM's view). The parasitics are
+       extracted, written as SPEF and read back first. The constraints are
+       the committed functional SDC without its ``set_driving_cell`` lines,
        because a timing model would count the clock port's driver into
        every arc.
+   * - Liberty, scan shift
+     - ``dfe_lane_ss.shift.lib``, ``_tt``, ``_ff`` and the tile's three
+       (``dfe_tile_ss.shift.lib`` and so on)
+     - The same, from the committed shift SDC, in a session of its own
+       that reads the SPEF of the functional session. Case analysis on
+       ``scan_en`` is also left out, because a port held at a constant gets
+       no arc at all. The view then has ``scan_en``'s setup and hold arcs,
+       and every other arc stays as it is with the case analysis, but for
+       the tile's minimum pulse width at ``clk``, which moves by less than
+       0.5 ps.
    * - Netlist
      - ``dfe_lane.v``, ``dfe_tile.v``
      - The flow's final Verilog.
@@ -75,22 +107,27 @@ with a different common clock path to the launching registers. A file
 written at one corner would therefore not match sign-off at another, and
 we write one SDC for each mode and corner.
 
-The lane's views come from ``flow/common/views.tcl`` and the SDC files from
-``flow/common/write_mode_sdc.tcl``. The tile's LEF, Liberty and SPEF are
-copies of what its abstract target writes with ``flow/dfe_tile/abstract.tcl``
-into ``build/dfe_tile/abstract``, which the lane's flow and sign-off read.
+The lane's views and both levels' shift views come from
+``flow/common/views.tcl``, and the SDC files from
+``flow/common/write_mode_sdc.tcl``. The tile's LEF, functional Liberty and
+SPEF are copies of what its abstract target writes with
+``flow/dfe_tile/abstract.tcl`` into the tile's ``abstract`` folder, which
+the lane's flow and sign-off read. The files without ``.shift`` in their
+name are the functional views, named as before the shift views were added.
+A timing model leaves out what the constraints make a false path, so where
+hold is a false path at a port (the lane's reset and scan ports, and every
+lane port in shift) the view has a setup arc and no hold arc.
 
 Readback
 ~~~~~~~~
 
 ``make views-readback`` loads the views as a chip flow would and times the
-ports against the routed databases, in the functional mode at SS, TT and
-FF. It takes the views as they stand and builds none. For each level and
-corner it runs four sessions and reports the worst setup and hold slack of
-each port group: ``eq_i`` and ``raw_i`` to their registers and registers to
-``dec_o``, ``err_o`` and ``raw_o`` on the lane, and ``x_i``, ``ov_i``,
-``td_i``, ``hyp_i``, ``dec_o``, ``err_o``, ``td_o`` and ``map_o`` on the
-tile. The table goes to ``build/views/readback/table.txt``.
+ports against the routed databases, in both modes at SS, TT and FF, for
+both grades (``make views-readback-1.3`` and ``views-readback-g56`` read
+back one). It takes the views as they stand and builds none. For each
+level, mode and corner it runs four sessions and reports the worst setup
+and hold slack of each port group. The table goes to
+``build/views/readback/table.txt`` and ``build/views/g56/readback/table.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -99,33 +136,106 @@ tile. The table goes to ``build/views/readback/table.txt``.
    * - Session
      - Design and constraints
    * - signoff
-     - The routed database with its SPEF and the committed SDC.
+     - The routed database with its SPEF and the committed SDC of the mode.
    * - delivered
-     - The same database with the written SDC of that corner.
+     - The same database with the written SDC of that mode and corner.
    * - database
      - The same database with the boundary constraints: the written SDC's
        clocks, drivers, loads, derates and port exceptions, with every
-       budget moved from its reference register to the ``clk`` pin by the
+       budget moved from its reference register to the clock pin by the
        clock arrival measured there.
    * - view
-     - The view's LEF and Liberty under a wrapper that instantiates the
-       block, with the same boundary constraints. The LEF must match the
-       routed die, have a power and a ground pin, block every layer that
-       the routed layout uses, and have exactly the Liberty cell's pins.
+     - The view's LEF and the Liberty of the mode under a wrapper that
+       instantiates the block, with the same boundary constraints. The LEF
+       must match the routed die, have a power and a ground pin, block
+       every layer that the routed layout uses, and have exactly the
+       Liberty cell's pins.
+
+Two things in the boundary constraints differ from the written SDC, because
+a view can't show them. A bound on a port path that ignores clock latency
+(``set_max_delay -ignore_clock_latency``, on the reset and scan ports and
+on every port in shift) counts the latency in the database and view
+sessions, since a view's arcs hold the block's clock insertion. Such rows
+therefore read higher or lower than sign-off by that insertion. A path into
+a block pin that has no arc of its own (each tile's unused ``ov_i[0]``) is
+cut in the database session, since a bound from a port would otherwise make
+that pin an endpoint that the view doesn't have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Level
+     - Mode
+     - Port groups
+   * - Lane
+     - func
+     - ``eq_i``, ``raw_i``, ``ring_i``, ``dec_o``, ``err_o``, ``raw_o``,
+       ``ring_o`` (setup and hold), ``rst_n``, ``ring_rst_n``, ``scan_in``,
+       ``scan_out`` (setup)
+   * - Lane
+     - shift
+     - The same eleven groups, each setup alone
+   * - Tile
+     - func
+     - ``x_i``, ``ov_i``, ``td_i``, ``hyp_i``, ``sel_i``, ``cw_*``,
+       ``cc_clear_i``, ``cc_count_i``, ``cc_index_i``, ``ctl_enable_i``,
+       ``mon_symbol_i``, ``rst_n``, ``scan_en``, ``scan_in``, ``dec_o``,
+       ``err_o``, ``td_o``, ``map_o``, ``cc_data_o``, ``mon_level_o``,
+       ``mon_bin_o``, ``scan_out`` (setup and hold)
+   * - Tile
+     - shift
+     - The same without ``scan_en``
+
+Where the constraints make hold a false path, a group reads back setup
+alone, and its hold row must show no timed path in every session. The
+groups are checked against the port list of the routed database. Every
+port that a mode times must be in a group of that mode, every port in a
+group must be timed there, and its pin in that mode's Liberty view must
+have the arcs of its checks. The database's ports must equal the LEF's
+pins and the netlist view's ports. The clock ports (``clk``, and
+``ring_clk`` on the lane) are checked as clocks: each mode defines a clock
+on them, and each view has them as clock pins. The table gives the number
+of groups and says whether every port is covered. Three ports are left out
+on purpose and reported with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Level
+     - Port
+     - Reason
+   * - Lane
+     - ``scan_en``
+     - Held by case analysis in both modes (0 in func, 1 in shift), so no
+       path from it is timed. Its arcs in the shift views are checked to be
+       present but are not compared with the database.
+   * - Tile
+     - ``ov_i[0]``
+     - Not used inside the tile, which registers ``ov_i[15:1]`` only.
+   * - Tile
+     - ``cc_data_o[0]``
+     - Driven by a tie-low cell, as the count is sent above a constant 0
+       bit.
 
 The readback fails when a view is missing or empty, a session fails, a
 report cannot be read, the view differs from the database by more than
-5 ps, or the delivered SDC differs from the committed one by more than
-5 ps. It also fails when the lane's GDS has a top cell other than
-``dfe_lane``, or lacks the tile layout or the SRAM cell. The views' arcs are
-tables over transition and load, so interpolation leaves a few ps between a
-view and its database, while a view of the wrong corner moves the slacks by
-tens to hundreds of ps. A tolerance of 5 ps keeps the two apart and stays
-below the 8 ps hold uncertainty.
+5 ps, the delivered SDC differs from the committed one by more than 5 ps,
+or the coverage above is incomplete. It also fails when the lane's GDS has
+a top cell other than ``dfe_lane``, or lacks the tile layout or the SRAM
+cell. The views' arcs are tables over transition and load, so
+interpolation leaves a few ps between a view and its database, while a
+view of the wrong corner moves the slacks by tens to hundreds of ps. A
+tolerance of 5 ps keeps the two apart and stays below the 8 ps hold
+uncertainty. A tile layout inside the lane's GDS that differs from the
+tile's own GDS is reported as a warning only.
 
-The ring ports, the scan ports and the shift mode are not part of the
-readback. A tile layout inside the lane's GDS that differs from the tile's
-own GDS is reported as a warning only.
+The 56 GBd lane is meant to drop in where release 1.3's lane stands, so
+the readback of g56 also runs ``make views-pins``. It compares the g56
+lane's LEF with release 1.3's (``scripts/pin_compare.py``): macro name,
+size, pin names and order, and each pin's direction, use, layers and
+rectangles must be equal, and it fails on the first difference.
 
 Spare cells
 -----------
@@ -390,7 +500,7 @@ A view has no register for a budget to refer to. Against the lane's view
 the budgets must be counted from the ``clk`` pin plus the clock arrival at
 the reference register that the written SDC names, and the readback writes
 that arrival at each corner into
-``build/views/readback/dfe_lane_database_<corner>.log``. Sign-off credits
+``build/views/readback/dfe_lane_database_func_<corner>.log``. Sign-off credits
 the common clock path between the launching register and the reference
 register on output ports. Against a view that credit is gone, so the output
 slacks read lower than in sign-off. The readback of release 1.2's views

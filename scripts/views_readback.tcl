@@ -15,10 +15,13 @@ foreach name [dict get $inputs $role] {
     }
 }
 
-# Worst of the slacks in a report
+# Worst of the slacks in a report, or none where no path is timed
 proc slack_of {text what} {
     set found [regexp -all -inline {(-?[0-9]+\.[0-9]+)\s+slack \((?:MET|VIOLATED)\)} $text]
-    if {![llength $found]} { error "readback: no $what in the report: [string range [string trim $text] 0 300]" }
+    if {![llength $found]} {
+        if {[string match "*No paths found*" $text]} { return none }
+        error "readback: no $what in the report: [string range [string trim $text] 0 300]"
+    }
     set worst {}
     foreach {match value} $found {
         if {$worst eq "" || $value < $worst} { set worst $value }
@@ -103,6 +106,15 @@ if {$role eq "view"} {
         if {$name ni $signals} { lappend unmatched "Liberty $name" }
     }
     if {[llength $unmatched]} { error "readback: [llength $unmatched] pins in one view only, first [lrange $unmatched 0 9]" }
+    set out [open $::env(READBACK_PORTS) w]
+    foreach name $signals { puts $out "pin $name" }
+    dict for {type names} $supplies {
+        foreach name $names { puts $out "supply $name [string tolower $type]" }
+    }
+    foreach pin [get_lib_pins -of_objects $lib_cell] {
+        if {[get_property $pin is_clock]} { puts $out "clock_pin [get_name $pin]" }
+    }
+    close $out
     puts [format "lef %s: outline %.3f x %.3f um, %d signal pins, power %s, ground %s, blockages on %s, layers used %s" \
         $cell [expr {[lindex $outline 0] / double($micron)}] [expr {[lindex $outline 1] / double($micron)}] \
         [llength $signals] [dict get $supplies POWER] [dict get $supplies GROUND] \
@@ -157,13 +169,22 @@ switch $role {
         # register. Clocks, drivers, loads, derates and exceptions that name
         # only ports and clocks pass as they are, and derates on library
         # cells stay with the database.
+        # A view's arcs hold the block's clock insertion, so a bound on a port
+        # path that ignores clock latency would read the insertion as data
+        # against the view. Such bounds lose -ignore_clock_latency here and
+        # count the insertion in both sessions alike.
         set passed {}
         set delays {}
         set derates {}
         set skipped {}
+        set latency 0
         foreach command [sdc_commands $::env(READBACK_SDC)] {
             regexp {^(\S+)} $command -> name
             set inner [regexp {get_(pins|cells|nets|lib_cells|lib_pins)} $command]
+            if {$name in {set_max_delay set_min_delay} && [string match "*get_ports*" $command]
+                && [regsub { -ignore_clock_latency} $command "" command]} {
+                incr latency
+            }
             if {$name in {set_input_delay set_output_delay}} {
                 lappend delays $command
             } elseif {$name eq "set_timing_derate" && $inner} {
@@ -215,6 +236,23 @@ switch $role {
         close $out
         read_sdc $boundary.ports
 
+        # Dead ends
+        # An input pin with no arc of its own (each tile's unused ov_i[0])
+        # ends a path that a bound from a port turns into an endpoint. The
+        # view has no such pin, so these ends are cut here.
+        set ends {}
+        foreach pin [get_pins -hierarchical -quiet -filter "direction == input"] {
+            if {[llength [get_timing_edges -from $pin]]} continue
+            set owner [get_full_name [get_property $pin instance]]
+            set own 0
+            foreach edge [get_timing_edges -to $pin] {
+                if {[get_full_name [get_property [get_property $edge from_pin] instance]] eq $owner} { set own 1; break }
+            }
+            if {!$own} { lappend ends $pin }
+        }
+        if {[llength $ends]} { set_false_path -to $ends }
+        puts "dead ends cut: [llength $ends][expr {[llength $ends] ? ", first [get_full_name [lindex $ends 0]]" : ""}]"
+
         set out [open $boundary w]
         puts $out [join [concat $passed $translated] \n]
         close $out
@@ -222,7 +260,8 @@ switch $role {
             puts [format "reference %s clock arrival early %.2f late %.2f ps" $pin {*}$times]
         }
         puts "boundary: [llength $passed] commands passed, [llength $translated] port delays,\
-            [llength $derates] derates on library cells kept to the database, left out $skipped"
+            [llength $derates] derates on library cells kept to the database, $latency port bounds\
+            with clock latency counted, left out $skipped"
     }
     view {
         # The view's setup and hold arcs hold the block's own derates and its
@@ -233,17 +272,57 @@ switch $role {
 }
 
 # Worst slack by port group
+# A group gives its ports, its direction and the checks that its constraints
+# ask for (both, or setup alone where hold is a false path). Every check is
+# reported, a check without a timed path as none, and the table judges them.
 set lines {}
-foreach {ports direction} $::env(READBACK_GROUPS) {
-    set objects [get_ports $ports]
-    if {![llength $objects]} { error "readback: no port matches $ports" }
+set members {}
+foreach {pattern direction checks} $::env(READBACK_GROUPS) {
+    if {$direction ni {in out} || $checks ni {both setup}} { error "readback: can't read group '$pattern $direction $checks'" }
+    set objects [get_ports -quiet $pattern]
+    if {![llength $objects]} { error "readback: no port matches $pattern" }
+    set wanted [expr {$direction eq "in" ? "input" : "output"}]
+    foreach port $objects {
+        if {[get_property $port direction] ne $wanted} { error "readback: port [get_full_name $port] of group $pattern is no $wanted" }
+        dict lappend members [get_full_name $port] $pattern
+    }
     set option [expr {$direction eq "in" ? "-from" : "-to"}]
     foreach {check delay} {setup max hold min} {
         with_output_to_variable text { report_checks $option $objects -path_delay $delay -digits 2 }
-        lappend lines [format "%s %s %s %.2f" $ports $direction $check [slack_of $text "$check path $option $ports"]]
+        set slack [slack_of $text "$check path $option $pattern"]
+        lappend lines [format "%s %s %s %s %s" $pattern $direction $checks $check \
+            [expr {$slack eq "none" ? $slack : [format %.2f $slack]}]]
     }
 }
 set out [open $::env(READBACK_OUT) w]
 puts $out [join $lines \n]
 close $out
 puts "readback $role\n[join $lines \n]"
+
+# Ports of the routed design
+# Sign-off's session lists every port with its worst slack and its groups,
+# and the clocks with their source ports, for the table's coverage check.
+if {$role eq "signoff"} {
+    set out [open $::env(READBACK_PORTS) w]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set slacks {}
+        foreach property {slack_max slack_min} {
+            set slack [get_property $port $property]
+            # The timer gives INF where no timed path passes the port.
+            if {[string is double -strict $slack] && abs($slack) < 1e20} {
+                lappend slacks [format %.2f $slack]
+            } elseif {[string toupper $slack] eq "INF"} {
+                lappend slacks none
+            } else {
+                error "readback: $property of port $name is '$slack'"
+            }
+        }
+        set groups [expr {[dict exists $members $name] ? [join [dict get $members $name] ,] : "-"}]
+        puts $out "port $name [get_property $port direction] [join $slacks { }] $groups"
+    }
+    foreach clock [get_clocks *] {
+        puts $out "clock [get_name $clock] [join [lmap source [get_property $clock sources] { get_full_name $source }] { }]"
+    }
+    close $out
+}
