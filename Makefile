@@ -8,15 +8,35 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-tile place-tile cts-tile groute-tile route-tile final-tile abstract-tile equiv-tile ci-tile
 
+# Speed grade
+# Without GRADE the make builds release 1.1 and the releases on it. GRADE=g56
+# builds the 56 GBd grade from release 1.3's patched sources, in folders of
+# its own, with its own constraints and a settings file beside each level's
+# config.mk.
+GRADE ?=
+GRADES := g56
+ifeq ($(GRADE),)
+GRADE_TAG :=
+GRADE_SOURCE := .
+GRADE_SOURCE_READY :=
+else ifneq ($(filter $(GRADE),$(GRADES)),)
+GRADE_TAG := _$(GRADE)
+GRADE_SOURCE := build/dfe_lane_metal/source
+GRADE_SOURCE_READY := $(BUILD)/dfe_lane_metal/source/applied
+else
+$(error GRADE must be empty or one of $(GRADES), not $(GRADE))
+endif
+
 # Tile sources and flow
-TILE_RTL := rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(sort $(wildcard rtl/dfe_tile*.sv))
-TILE_SDC := constraints/dfe_tile.func.sdc
+TILE_RTL := $(patsubst ./%,%,$(addprefix $(GRADE_SOURCE)/,rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(sort $(wildcard rtl/dfe_tile*.sv))))
+TILE_SDC := constraints/dfe_tile$(GRADE_TAG).func.sdc
 TILE_FLOW := flow/dfe_tile
+TILE_CONFIG := $(TILE_FLOW)/$(or $(GRADE),config).mk
 
 # Tile results
-TILE_SYNTH := $(BUILD)/synth_tile
+TILE_SYNTH := $(BUILD)/synth_tile$(GRADE_TAG)
 TILE_NETLIST := $(TILE_SYNTH)/dfe_tile.v
-TILE_BUILD := $(BUILD)/dfe_tile
+TILE_BUILD := $(BUILD)/dfe_tile$(GRADE_TAG)
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/dfe_tile/base
 TILE_PLACED := $(TILE_BUILD)/placed.def
 TILE_FINAL_DEF := $(TILE_BUILD)/final.def
@@ -29,7 +49,7 @@ TILE_LIB_SS := $(TILE_BUILD)/abstract/dfe_tile_ss.lib
 TILE_LIB_TT := $(TILE_BUILD)/abstract/dfe_tile_tt.lib
 TILE_LIB_FF := $(TILE_BUILD)/abstract/dfe_tile_ff.lib
 
-TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_BUILD)/orfs \
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT)/$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD)/orfs \
             PROJECT=$(PROJECT) TILE_NETLIST=$(TILE_NETLIST) $(call orfs_given_netlist,$(TILE_RESULTS)) \
             CTS_ARGS='$(call tree_options,$$(TILE_TREE_SKEW),$$(TILE_TREE_SLEW))'
 
@@ -47,15 +67,24 @@ equiv-tile: $(TILE_RESULTS)/3_place.odb
 	$(call equivalence,dfe_tile,$(addprefix $(PROJECT)/,$(TILE_RTL)),$<,$(TILE_BUILD)/equivalence,scan_en=0,scan_out)
 
 # Inputs of each tile stage, by content
+# A grade adds its settings file to every stage, and the spare cells'
+# scripts to placement.
+GRADE_CONFIG = $(if $(GRADE),$(1)/$(GRADE).mk)
+GRADE_SPARES := $(if $(GRADE),eco/spares_placed.tcl eco/spare_plan.py)
 TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
-TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
+TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW)) $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
                          $(TILE_FLOW)/post_floorplan.tcl flow/common/scan.tcl tools/tools.mk
-TILE_PLACE_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/post_global_place.tcl $(TILE_FLOW)/post_detail_place.tcl \
-                     flow/common/scan.tcl flow/common/checks.tcl
-TILE_CTS_INPUTS := $(TILE_FLOW)/config.mk $(TILE_FLOW)/parasitics.tcl $(TILE_FLOW)/post_cts.tcl \
-                   $(TILE_SDC) tools/tools.mk
-TILE_GROUTE_INPUTS := $(TILE_FLOW)/config.mk
-TILE_ROUTE_INPUTS := $(TILE_FLOW)/config.mk
+TILE_PLACE_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW)) $(TILE_FLOW)/post_global_place.tcl \
+                     $(TILE_FLOW)/post_detail_place.tcl flow/common/scan.tcl flow/common/checks.tcl $(GRADE_SPARES)
+TILE_CTS_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW)) $(TILE_FLOW)/parasitics.tcl \
+                   $(TILE_FLOW)/post_cts.tcl $(TILE_SDC) tools/tools.mk
+TILE_GROUTE_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW))
+TILE_ROUTE_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW))
+
+# A grade's sources are release 1.3's, patched in the build.
+ifneq ($(GRADE),)
+$(TILE_BUILD)/inputs/synth: $(GRADE_SOURCE_READY)
+endif
 
 $(TILE_BUILD)/inputs/synth: FORCE
 	$(call stamp,$@,$(TILE_SYNTH_INPUTS))
@@ -154,12 +183,34 @@ $(TILE_LIB_TT): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 $(TILE_LIB_FF): $(TILE_VIEW_FROM) $(TILE_FLOW)/abstract.tcl tools/timer.tcl
 	CORNER_NAME=ff CORNER_LIBS='$(LIBS_FF)' $(TILE_ABSTRACT) > $(TILE_BUILD)/abstract_ff.log 2>&1
 
+# A grade's lane builds in folders of its own. Its sources, settings and
+# inputs follow the lane's make file below.
+ifneq ($(GRADE),)
+override TILE_GDS := $(TILE_BUILD)/final.gds
+override LANE_BUILD := $(BUILD)/dfe_lane$(GRADE_TAG)
+override LANE_SYNTH := $(LANE_BUILD)/synth
+override LANE_SDC := constraints/dfe_lane$(GRADE_TAG).func.sdc
+endif
+
 -include flow/dfe_lane/lane.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
 include scripts/checks.mk
 include scripts/views.mk
+
+ifneq ($(GRADE),)
+LANE_RTL := $(addprefix $(GRADE_SOURCE)/,$(LANE_RTL))
+LANE_SYNTH_INPUTS := $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk
+LANE_CONFIG := $(LANE_FLOW)/$(GRADE).mk
+LANE_FLOORPLAN_INPUTS += $(LANE_CONFIG)
+LANE_PLACE_INPUTS += $(LANE_CONFIG) $(GRADE_SPARES)
+LANE_CTS_INPUTS += $(LANE_CONFIG)
+LANE_ROUTE_INPUTS += $(LANE_CONFIG)
+LANE_FINAL_INPUTS += $(LANE_CONFIG)
+LANE_ORFS += DESIGN_CONFIG=$(PROJECT)/$(LANE_CONFIG)
+$(LANE_BUILD)/inputs/synth: $(GRADE_SOURCE_READY)
+endif
 
 # Floorplan and scan targets of the placed tile
 TILE_CHECK := $(TILE_BUILD)/check_layout.txt
@@ -208,6 +259,15 @@ ci-layout:
 ci-early: ci-layout
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile.toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile_early
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
+	$(MAKE) GRADE=g56 ci-grade
+
+# The 56 GBd grade placed, and its early sign-off at both levels
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) metal-source
+	$(MAKE) ci-tile abstract-tile place-lane
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile$(GRADE_TAG).toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile$(GRADE_TAG)_early
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane$(GRADE_TAG).toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane$(GRADE_TAG)_early
 
 # The project's own checks that need no routing, on the placed levels
 ci-checks: ci-layout
@@ -225,16 +285,46 @@ $(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
 # metal. Each release has a target of its own. Every step runs even when an
 # earlier one fails, so that one run shows every miss, and the target fails
 # at the end if any step did.
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3
+#
+# The 56 GBd grade needs none of those layouts, so it builds beside them on
+# threads of its own. Sign-off runs take a lock, so that only one runs at a
+# time (a lane's needs most of the memory).
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-53 signoff-g56 checks-g56
 
-SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS)
+GRADE_THREADS := 6
+SIGNOFF_RUN = flock $(BUILD)/signoff.lock signoff run -j $(SIGNOFF_JOBS)
 
 signoff:
+	$(MAKE) metal-source $(BUILD)/checks/cells.v
+	status=0; \
+	$(MAKE) signoff-g56 THREADS=$(GRADE_THREADS) > $(BUILD)/signoff-g56.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-53 || status=1; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/signoff-g56.log; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff-g56.log; \
+	exit $$status
+
+signoff-53:
 	status=0; \
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
+
+# The grade's tile and lane, their sign-off and every own check of its lane
+signoff-g56:
+	status=0; \
+	$(MAKE) GRADE=g56 final-tile abstract-tile || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_tile_g56.toml || status=1; \
+	$(MAKE) GRADE=g56 final-lane || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane_g56.toml || status=1; \
+	$(MAKE) -k checks-g56 || status=1; \
+	exit $$status
+
+checks-g56:
+	$(MAKE) -k GRADE=g56 checks spare-reach-grade CHECKS=$(BUILD)/checks/g56 \
+	    CHECK_LANE_RTL='$(addprefix build/dfe_lane_metal/source/,$(LANE_RTL))' \
+	    CHECK_LANE_NETLIST=$(BUILD)/dfe_lane_g56/synth/dfe_lane.v
 
 signoff-1.1:
 	status=0; \

@@ -1,6 +1,6 @@
 # Spare cells on the routed tile and on release 1.2's routed lane
 
-.PHONY: spare-tile abstract-spare-tile spare-lane final-spare-tile final-spare-lane checks-spare spare-reach
+.PHONY: spare-tile abstract-spare-tile spare-lane final-spare-tile final-spare-lane checks-spare spare-reach spare-reach-grade
 
 SPARE_TILE_BUILD := $(BUILD)/dfe_tile_spare
 SPARE_TILE_RESULTS := $(SPARE_TILE_BUILD)/orfs/results/asap7/dfe_tile/base
@@ -133,3 +133,13 @@ checks-spare: final-spare-tile spare-lane
 
 $(SPARE_TILE_RESULTS)/6_final.spef: $(SPARE_TILE_RESULTS)/6_final.odb ;
 $(SPARE_LANE_RESULTS)/6_final.spef: $(SPARE_LANE_RESULTS)/6_final.odb ;
+
+# Reach of a grade's spares, which are placed with the logic: from every
+# logic cell to the nearest spare of each kind, against the same limits
+spare-reach-grade: $(TILE_FINAL_DEF) $(LANE_FINAL_DEF) eco/spare_reach.py eco/spare_plan.py
+	@mkdir -p $(CHECKS)
+	python3 eco/spare_reach.py $(TILE_FINAL_DEF) --limit 15 > $(CHECKS)/reach_tile.txt \
+	    || { cat $(CHECKS)/reach_tile.txt; exit 1; }
+	python3 eco/spare_reach.py $(LANE_FINAL_DEF) --limit 60 --group-limit 32 $(SPARE_GROUPS) > $(CHECKS)/reach_lane.txt \
+	    || { cat $(CHECKS)/reach_lane.txt; exit 1; }
+	@cat $(CHECKS)/reach_tile.txt $(CHECKS)/reach_lane.txt

@@ -73,13 +73,13 @@ flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
 $(FLAT_LOGS): $(CHECKS)/flat_%.log: $(CHECKS)/dfe_tile.v $(CHECKS)/dfe_lane.v $(TILE_SPEF) $(LANE_SPEF) \
-                                    constraints/dfe_lane.func.sdc constraints/dfe_lane.shift.sdc scripts/flat_timing.tcl tools/timer.tcl \
+                                    constraints/dfe_lane$(GRADE_TAG).func.sdc constraints/dfe_lane$(GRADE_TAG).shift.sdc scripts/flat_timing.tcl tools/timer.tcl \
                                     scripts/boundary_slack.tcl
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
 	FLAT_LIBS='$(if $(filter ss,$(call flat_corner,$*)),$(LIBS_SS),$(LIBS_FF)) $(LANE_RAM_LIB)' \
 	FLAT_TILE_NETLIST=$(CHECKS)/dfe_tile.v FLAT_LANE_NETLIST=$(CHECKS)/dfe_lane.v \
 	FLAT_TILE_SPEF=$(TILE_SPEF) FLAT_LANE_SPEF=$(LANE_SPEF) \
-	FLAT_SDC=$(PROJECT)/constraints/dfe_lane.$(call flat_mode,$*).sdc \
+	FLAT_SDC=$(PROJECT)/constraints/dfe_lane$(GRADE_TAG).$(call flat_mode,$*).sdc \
 	FLAT_CLOCKS=$(CHECK_CLOCKS) FLAT_PARASITICS=$(CHECK_PARASITICS) FLAT_REPORT=$(CHECKS)/flat_$*.rpt \
 	$(if $(filter func,$(call flat_mode,$*)),FLAT_ARRIVALS=$(CHECKS)/arrivals_$(call flat_corner,$*).txt \
 	    FLAT_BOUNDARY=$(CHECKS)/boundary_flat_$(call flat_corner,$*).txt) \
@@ -99,9 +99,9 @@ VIEW_TOLERANCE ?= 5
 VIEW_LOGS := $(CHECKS)/view_func_ss.log $(CHECKS)/view_func_ff.log
 
 $(VIEW_LOGS): $(CHECKS)/view_func_%.log: $(CHECKS)/dfe_lane.v $(LANE_SPEF) $(CHECK_TILE_LIB_SS) $(CHECK_TILE_LIB_FF) \
-                                         constraints/dfe_lane.func.sdc scripts/view_timing.tcl scripts/boundary_slack.tcl tools/timer.tcl
+                                         $(LANE_SDC) scripts/view_timing.tcl scripts/boundary_slack.tcl tools/timer.tcl
 	VIEW_MODE=func VIEW_LIBS='$(if $(filter ss,$*),$(LIBS_SS) $(CHECK_TILE_LIB_SS),$(LIBS_FF) $(CHECK_TILE_LIB_FF)) $(LANE_RAM_LIB)' \
-	VIEW_LANE_NETLIST=$(CHECKS)/dfe_lane.v VIEW_LANE_SPEF=$(LANE_SPEF) VIEW_SDC=$(PROJECT)/constraints/dfe_lane.func.sdc \
+	VIEW_LANE_NETLIST=$(CHECKS)/dfe_lane.v VIEW_LANE_SPEF=$(LANE_SPEF) VIEW_SDC=$(PROJECT)/$(LANE_SDC) \
 	VIEW_BOUNDARY=$(CHECKS)/boundary_view_$*.txt \
 	$(ROUTER_RUN) scripts/view_timing.tcl > $@ 2>&1 || echo "exit status $$?" >> $@
 

@@ -1,4 +1,4 @@
-# Lane top: macros, supply bumps, modes and crossings of both releases
+# Lane top: macros, supply bumps and crossings of every release and grade
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -58,14 +58,6 @@ sources.VSS = [
     ["M9", 369.0, 109.5], ["M9", 369.0, 115.5], ["M9", 369.0, 121.5], ["M9", 411.0, 109.5], ["M9", 411.0, 115.5], ["M9", 411.0, 121.5],
     ["M9", 453.0, 109.5], ["M9", 453.0, 115.5], ["M9", 453.0, 121.5], ["M9", 495.0, 109.5], ["M9", 495.0, 115.5], ["M9", 495.0, 121.5],
 ]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dfe_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dfe_lane.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

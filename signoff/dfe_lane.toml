@@ -1,5 +1,5 @@
 # Lane top with its twelve hardened tiles, release 1.1
-include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml"]
+include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml", "signoff/dfe_lane.timing.toml"]
 design = "design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Lane top, release 1.2: the histogram's sampling interval as an ECO on the
 # routed database of release 1.1
-include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml", "signoff/dfe_lane_eco.frozen.toml"]
+include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml", "signoff/dfe_lane.timing.toml", "signoff/dfe_lane_eco.frozen.toml"]
 design = "eco/design.json"
 
 [vars]

@@ -1,6 +1,6 @@
 # Lane top, release 1.3: saturating HIST_SAMPLES and ID revision 0x03 as a
 # metal-only ECO on the spare lane
-include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml"]
+include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml", "signoff/dfe_lane.timing.toml"]
 design = "eco/design_1_3.json"
 
 [vars]

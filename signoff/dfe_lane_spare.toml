@@ -1,6 +1,6 @@
 # Lane top of release 1.3's spare base: release 1.2's routed lane with
 # spare cells, on the spare tile
-include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml"]
+include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.common.toml", "signoff/dfe_lane.timing.toml"]
 design = "eco/design.json"
 
 [vars]

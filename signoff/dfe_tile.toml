@@ -1,5 +1,5 @@
 # Tile of the lane
-include = ["signoff/dfe_tile.limits.toml", "signoff/dfe_tile.common.toml"]
+include = ["signoff/dfe_tile.limits.toml", "signoff/dfe_tile.common.toml", "signoff/dfe_tile.timing.toml"]
 design = "designs/dfe_tile.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Tile of release 1.3: the routed tile of release 1.1 with spare cells
-include = ["signoff/dfe_tile.limits.toml", "signoff/dfe_tile.common.toml"]
+include = ["signoff/dfe_tile.limits.toml", "signoff/dfe_tile.common.toml", "signoff/dfe_tile.timing.toml"]
 design = "designs/dfe_tile.json"
 
 [files]
