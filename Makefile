@@ -70,7 +70,7 @@ equiv-tile: $(TILE_RESULTS)/3_place.odb
 # A grade adds its settings file to every stage, and the spare cells'
 # scripts to placement.
 GRADE_CONFIG = $(if $(GRADE),$(1)/$(GRADE).mk)
-GRADE_SPARES := $(if $(GRADE),eco/spares_placed.tcl eco/spare_plan.py)
+GRADE_SPARES := $(if $(GRADE),eco/spares_placed.tcl eco/spare_plan.py eco/spare_plan_joint.py)
 TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk
 TILE_FLOORPLAN_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW)) $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
                          $(TILE_FLOW)/post_floorplan.tcl flow/common/scan.tcl tools/tools.mk
@@ -210,6 +210,7 @@ LANE_ROUTE_INPUTS += $(LANE_CONFIG)
 LANE_FINAL_INPUTS += $(LANE_CONFIG)
 LANE_ORFS += DESIGN_CONFIG=$(PROJECT)/$(LANE_CONFIG)
 $(LANE_BUILD)/inputs/synth: $(GRADE_SOURCE_READY)
+$(LANE_RESULTS)/2_floorplan.odb: $(TILE_LIB_TT)
 endif
 
 # Floorplan and scan targets of the placed tile
@@ -288,20 +289,22 @@ $(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
 #
 # The 56 GBd grade needs none of those layouts, so it builds beside them on
 # threads of its own. Sign-off runs take a lock, so that only one runs at a
-# time (a lane's needs most of the memory).
+# time (a lane's needs most of the memory). Once both are done, the grade's
+# lane LEF is compared pin by pin with release 1.3's.
 .PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-53 signoff-g56 checks-g56
 
-GRADE_THREADS := 6
+GRADE_THREADS := 4
 SIGNOFF_RUN = flock $(BUILD)/signoff.lock signoff run -j $(SIGNOFF_JOBS)
 
 signoff:
 	$(MAKE) metal-source $(BUILD)/checks/cells.v
 	status=0; \
-	$(MAKE) signoff-g56 THREADS=$(GRADE_THREADS) > $(BUILD)/signoff-g56.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-g56 THREADS=$(GRADE_THREADS) SIGNOFF_JOBS=$(GRADE_THREADS) > $(BUILD)/signoff-g56.log 2>&1 & grade=$$!; \
 	$(MAKE) signoff-53 || status=1; \
 	wait $$grade || status=1; \
 	cat $(BUILD)/signoff-g56.log; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff-g56.log; \
+	$(MAKE) views-pins || status=1; \
 	exit $$status
 
 signoff-53:
@@ -322,7 +325,8 @@ signoff-g56:
 	exit $$status
 
 checks-g56:
-	$(MAKE) -k GRADE=g56 checks spare-reach-grade CHECKS=$(BUILD)/checks/g56 \
+	$(MAKE) -k GRADE=g56 checks view-correlation spare-reach-grade CHECKS=$(BUILD)/checks/g56 \
+	    FOUR_STATE=$(BUILD)/checks/g56/four_state \
 	    CHECK_LANE_RTL='$(addprefix build/dfe_lane_metal/source/,$(LANE_RTL))' \
 	    CHECK_LANE_NETLIST=$(BUILD)/dfe_lane_g56/synth/dfe_lane.v
 

@@ -136,7 +136,7 @@ $(SPARE_LANE_RESULTS)/6_final.spef: $(SPARE_LANE_RESULTS)/6_final.odb ;
 
 # Reach of a grade's spares, which are placed with the logic: from every
 # logic cell to the nearest spare of each kind, against the same limits
-spare-reach-grade: $(TILE_FINAL_DEF) $(LANE_FINAL_DEF) eco/spare_reach.py eco/spare_plan.py
+spare-reach-grade: $(TILE_FINAL_DEF) $(LANE_FINAL_DEF) eco/spare_reach.py
 	@mkdir -p $(CHECKS)
 	python3 eco/spare_reach.py $(TILE_FINAL_DEF) --limit 15 > $(CHECKS)/reach_tile.txt \
 	    || { cat $(CHECKS)/reach_tile.txt; exit 1; }

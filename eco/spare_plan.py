@@ -140,8 +140,6 @@ def main():
     parser.add_argument("--group-limit", type=float, help="largest distance allowed to a group's cells (um)")
     parser.add_argument("--group", action="append", default=[], metavar="NAME=PREFIX[,PREFIX]",
                         help="two more clusters among the cells whose names start with a prefix")
-    parser.add_argument("--joint-groups", action="store_true",
-                        help="place the groups' clusters together over all of their cells")
     parser.add_argument("--out")
     args = parser.parse_args()
     if args.measure:
@@ -158,24 +156,13 @@ def main():
     # Group clusters first, on a cell of the group each, and the spread
     # clusters around them
     plan = []
-    grouped = []
     for group in args.group:
         name, prefixes = group.split("=")
         members = [(x, y) for cell, x, y in cells if cell.startswith(tuple(prefixes.split(",")))]
         if len(members) < 2:
             sys.exit(f"spare_plan: group {name} matches {len(members)} cells")
-        if args.joint_groups:
-            grouped += members
-            continue
         for center in refine(members, farthest_first(members, 2, []), []):
             plan.append((name, center))
-
-    # Groups that share one region serve each other's cells, so their
-    # clusters can also be placed as one set over all of their cells.
-    if grouped:
-        names = "+".join(group.split("=")[0] for group in args.group)
-        for center in refine(grouped, farthest_first(grouped, 2 * len(args.group), []), []):
-            plan.append((names, center))
     fixed = [center for _, center in plan]
     spread = refine(points, farthest_first(points, args.spread, fixed), fixed)
     plan += [("spread", center) for center in spread]

@@ -221,7 +221,7 @@ PIN_GRADES := g56
 pin_compare = $(or $(PYTHON_EXE),python3) scripts/pin_compare.py \
               $(call view_dir,1.3,dfe_lane)/dfe_lane.lef $(call view_dir,$(1),dfe_lane)/dfe_lane.lef
 
-views-pins:
+views-pins: $(foreach grade,1.3 $(PIN_GRADES),$(call view_dir,$(grade),dfe_lane)/dfe_lane.lef)
 	$(foreach grade,$(PIN_GRADES),$(call pin_compare,$(grade)) &&) true
 
 # Every session of a grade, its table and its pin comparison

@@ -6,3 +6,10 @@ design = "designs/dfe_tile_g56.json"
 synth = "build/synth_tile_g56/dfe_tile.v"
 def = "build/dfe_tile_g56/final.def"
 gds = "build/dfe_tile_g56/final.gds"
+
+# The grade's tile keeps release 1.3's outline, so that the lane's geometry,
+# which follows from the tile's abstract, stays the same.
+[[goal]]
+figure = "die_area_um2"
+min = 3350
+max = 3490

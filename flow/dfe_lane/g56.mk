@@ -12,7 +12,6 @@ export SDC_FILE = $(PROJECT)/constraints/dfe_lane_g56.func.sdc
 # placement is repaired and legalized with the logic.
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/eco/spares_placed.tcl
 export SPARE_LEVEL_HOOK = $(LANE_FLOW)/repair.tcl
-export SPARE_PLAN_SCRIPT = $(PROJECT)/eco/spare_plan.py
+export SPARE_PLAN_SCRIPT = $(PROJECT)/eco/spare_plan_joint.py
 export SPARE_PLAN_OPTIONS = --spread 20 --group control=u_control.u_registers,u_control.u_port \
-    --group adaptation=u_control.u_adapt --group histogram=u_histogram --group ring_node=u_control.u_node \
-    --joint-groups
+    --group adaptation=u_control.u_adapt --group histogram=u_histogram --group ring_node=u_control.u_node
