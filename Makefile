@@ -211,6 +211,13 @@ LANE_FINAL_INPUTS += $(LANE_CONFIG)
 LANE_ORFS += DESIGN_CONFIG=$(PROJECT)/$(LANE_CONFIG)
 $(LANE_BUILD)/inputs/synth: $(GRADE_SOURCE_READY)
 $(LANE_RESULTS)/2_floorplan.odb: $(TILE_LIB_TT)
+
+# The grade's lane for the record, with its spare clusters in red
+.PHONY: grade-pictures
+grade-pictures: $(LANE_FINAL_PICTURE) $(LANE_BUILD)/spares.png
+
+$(LANE_BUILD)/spares.png: $(LANE_FINAL_DEF) eco/spare_picture.tcl
+	$(call spare_picture,$(LEFS) $(TILE_LEF) $(LANE_RAM_LEF),$<,$(LANE_BUILD),3000,)
 endif
 
 # Floorplan and scan targets of the placed tile
