@@ -5,8 +5,9 @@ Faults found in the plan before design work (DR), on a second reading of
 it (S), and in the reviews of release 1.2's change (R12) and of release
 1.3's spare plan and change (R13) before they were written (R13-7 and
 R13-8 from the review of the registered all-ones term that release 1.3
-took after its first metal-only run), each with the
-case that fails and how the design answers it.
+took after its first metal-only run), and in the review of the 56 GBd
+grade's plan before its final layout (R14), each with the case that fails
+and how the design answers it.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,120 @@ case that fails and how the design answers it.
      - minor
      - Both are reworded.
      - None needed
+   * - R14-1
+     - Three runs of release 1.3's bench (``ring``, ``hist``,
+       ``interval``) fail at 857.1 ps: their first ring access, two cycles
+       after the first word, reaches the node before the ring side has
+       seen the ``clk`` domain leave reset, and the lane answers ``error``
+       (data 2) where the case expects ok. Coverage, mutants and the
+       netlist runs stop on the same runs, at both levels. The RTL is
+       release 1.3's and answers as the register ring requires.
+     - serious
+     - None in the design, since function and latencies must stay, and
+       the cases and bench are locked and may not be patched. The runs
+       stay open for the grade in ``signoff/pending``, with the cause.
+       The same runs pass at 0.870 ns and fail at 0.866 ns.
+     - Sign-off bench of ``dfe_tile_g56`` and ``dfe_lane_g56`` (open);
+       the period sweep in ``runs/grade_g56.rst``
+   * - R14-2
+     - The grade's joint cluster plan was an option of
+       ``eco/spare_plan.py``, which release 1.3's spare plans depend on by
+       time, so the next build would have rerun release 1.3's spare,
+       metal-only and view stages (with the same plan).
+     - serious
+     - The joint plan is a script of its own
+       (``eco/spare_plan_joint.py``); ``eco/spare_plan.py`` is release
+       1.3's again.
+     - ``git diff 7607784 -- eco/spare_plan.py`` is empty; run M9 rebuilds
+       release 1.3 to the DEFs of T3, U3 and X3
+   * - R14-3
+     - The four-state check wrote into ``build/checks/four_state`` for
+       every release and grade, and ``make signoff`` now runs the grade's
+       checks beside release 1.1's, so each could read the other's log.
+     - serious
+     - ``checks-g56`` gives the check a folder of its own.
+     - ``checks-g56`` in run F1 and in M9
+   * - R14-4
+     - The tile's budgets made from top wires keep their picoseconds, but
+       in flat timing the top takes more on 14 of 15 port classes
+       (``cw_*`` about 407 ps against 330), so the tile's own sign-off does
+       not bound those paths in context. The tightest flat margins at SS
+       were 25 to 43 ps.
+     - minor
+     - As in release 1.3, the budgets are the tile's targets; the lane's
+       sign-off on the views and flat timing bound the paths, and the
+       specification now says so.
+     - Lane sign-off on the views and ``flat-timing`` in ``checks-g56``
+   * - R14-5
+     - The exploration's tile sign-off and typical view were of an
+       earlier tile layout, and the lane's flow read only the slow and
+       fast views, so its typical timing and tile power could be stale
+       (the exploration read 23.8 mW for the lane).
+     - minor
+     - The grade's lane floorplan depends on the typical view too, and
+       every figure of the record comes from run F1, built from an empty
+       folder.
+     - Run F1
+   * - R14-6
+     - The per-kind spare reach passed by 0.4 um in the top (60 um) and
+       0.3 um in the tile (15 um).
+     - minor
+     - None; the runs repeat exactly at a pinned thread count, and the
+       check runs in every ``checks-g56``.
+     - ``spare-reach-grade`` in F1 and M9
+   * - R14-7
+     - The specification's grade section named a record that did not
+       exist yet and said that the grade runs the whole bench list.
+     - minor
+     - Rewritten after run F1, with the open bench runs.
+     - None needed
+   * - R14-8
+     - The boundary loop lost 121 ps (flat SS 195.2 to 74.3 ps) where the
+       period takes 46.2, as the top's power recovery put slower cells in
+       it.
+     - note
+     - None; the loop meets in one cycle with margin.
+     - ``flat-timing`` (``boundary_loop``) in ``checks-g56``
+   * - R14-9
+     - The grade's checks ran neither the view correlation nor the pin
+       comparison with release 1.3's lane LEF.
+     - note
+     - ``checks-g56`` runs ``view-correlation``, and ``make signoff``
+       ends with ``views-pins``.
+     - F1 and M9
+   * - R14-10
+     - The grade's locked tile limits have no die-area goal.
+     - note
+     - ``signoff/dfe_tile_g56.toml`` sets release 1.3's (3,350 to
+       3,490 um2).
+     - Sign-off goals of ``dfe_tile_g56``
+   * - R14-11
+     - ``make signoff`` could run 18 threads on 15 cores.
+     - note
+     - The grade's half runs on 4 threads.
+     - M9
+   * - R14-12
+     - Run in the working build, CI writes the grade's tile views from
+       its placement, which a later lane build would take.
+     - note
+     - None; CI runs in a clean clone, and release 1.1 has the same
+       rule. ``make abstract-tile`` after CI writes the final views again.
+     - None
+   * - R14-13
+     - The lane's worst sign-off path was the ``scan_out`` bound on the
+       tiles' views, which carries nothing in operation and counts the
+       tile's insertion delay.
+     - note
+     - None.
+     - Lane sign-off
+   * - R14-14
+     - Both grades read the same ``ID`` (revision 0x03).
+     - note
+     - Stated in the specification and the integration notes; telling
+       them apart would take an RTL change.
+     - None
+   * - R14-15
+     - The grade's levels had no row in ``runs/signoff.csv``.
+     - note
+     - Recorded from run F1.
+     - ``record`` in M9

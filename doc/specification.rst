@@ -412,9 +412,9 @@ lane's flat timing replaces them. Every minimum delay is 0.
      - 80 and 250 from a register in the mid-array region
    * - ``td_i``
      - in
-     - 330
-     - 546
-     - The larger of 80, 30 and 205 from four tiles west, and 80 and 250
+     - 345
+     - 531
+     - The larger of 80, 30 and 233 from five tiles west, and 80 and 250
        from the staging registers
    * - ``scan_in``
      - in
@@ -423,9 +423,10 @@ lane's flat timing replaces them. Every minimum delay is 0.
      - Taken as ``x_i``
    * - ``td_o``
      - out
-     - 285
-     - 591
-     - 250 to the staging registers and 35 setup
+     - 300
+     - 576
+     - The larger of 233 to five tiles east, 30 and 35, and 250 to the
+       staging registers and 35 setup
    * - ``map_o``
      - out
      - 435
@@ -1080,6 +1081,222 @@ its own. For revision 0x03, one term of read-data bit 0's multiplexer is
 ORed with the decode of address 0x000. The RTL, model, testbench and cases
 of release 1.3 are the patch ``eco/release_1_3.patch`` on release 1.2's
 patched sources, and ``runs/spares.rst`` keeps the record.
+
+56 GBd speed grade
+------------------
+
+The module's 112 Gb/s lane mode runs the host side at 56 GBd, so the lane
+has a second speed grade: release 1.3's function with ``clk`` at 56 GBd / 48
+= 1.1667 GHz (857.1 ps, 46.2 ps shorter than 903.3 ps). It drops in where
+release 1.3 sits, with the same outline (506.74 x 126.09 um), pin positions
+and pin order, and it is signed off as two levels of its own,
+``dfe_tile_g56`` and ``dfe_lane_g56``. Release 1.3 stays the 53.125 GBd
+grade. The RTL, cycle latencies, register map and ``ID`` (revision 0x03)
+are release 1.3's, so software cannot tell the two grades apart by a
+register. The grade runs release 1.3's whole bench list with its cases as
+they are. Three of its runs (``ring``, ``hist`` and ``interval``) send their
+first ring access two cycles after the first word, which at 857.1 ps comes
+before the ring side has seen the ``clk`` domain leave reset. The lane then
+answers ``error``, as the register ring requires, where the cases, made for
+903.3 ps, expect ok. The same runs pass at 0.870 ns and fail at 0.866 ns,
+so they stay open for the grade (``signoff/pending``).
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Uncertainty (27 ps setup, 8 ps hold), 5% OCV, the 250 MHz ring clock and
+the 100 MHz scan shift are those of release 1.3. The lane's port budgets
+scale with the period, so that the neighbours keep their share of the
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - 53.125 GBd (ps)
+     - 56 GBd (ps)
+   * - ``eq_i`` input
+     - 320
+     - 304
+   * - ``dec_o``, ``err_o`` output
+     - 360
+     - 342
+   * - ``raw_i`` input, ``raw_o`` output
+     - 495 each
+     - 470 each
+   * - ``ring_i``, ``ring_o`` (``ring_clk``)
+     - 2,000
+     - 2,000
+
+The tile's budgets follow from the lane's in the same way as before. Those
+made from a lane budget shrink with it, and those made from a wire in the
+top keep their picoseconds, since the wire is the same. As in release 1.3,
+the wire budgets are the tile's targets and not a bound on the top: in
+flat timing the top takes more than the budget on most of these ports
+(``cw_*`` about 407 ps against 330), and the lane's sign-off on the tiles'
+views and the project's flat timing bound those paths in context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile port
+     - 53.125 GBd (ps)
+     - 56 GBd (ps)
+     - Made from
+   * - ``x_i``, ``scan_in``
+     - 365
+     - 349
+     - ``eq_i`` and 45 for the port buffer
+   * - ``ov_i``
+     - 385
+     - 366
+     - ``eq_i``, 62 for the buffer and 50 um from the western tile
+   * - ``dec_o``, ``err_o``
+     - 405
+     - 387
+     - ``dec_o`` and 45
+   * - ``scan_out``
+     - 505
+     - 487
+     - ``dec_o``, 45 and 100 for 140 um to the lane's scan port
+   * - ``sel_i``, ``hyp_i``, ``cw_*``, ``cc_*``, ``ctl_enable_i``,
+       ``mon_symbol_i``, ``rst_n``, ``scan_en``
+     - 330
+     - 330
+     - top register and wire
+   * - ``td_i``, ``td_o``, ``map_o``, ``cc_data_o``, ``mon_level_o``,
+       ``mon_bin_o``
+     - 345, 300, 435, 285, 365
+     - the same
+     - top wire
+
+A register-to-register path and every bound of one compute period (the
+crossings, ``rst_n`` and the scan ports in operation) lose the whole
+46.2 ps. Paths through ``x_i``, ``ov_i`` and ``scan_in`` lose 30.2 ps,
+through ``dec_o``, ``err_o`` and ``scan_out`` 28.2 ps, and the raw bus
+21.2 ps at each end. The ring ports lose nothing.
+
+Where the 46.2 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's sign-off reports, timed again at 857.1 ps with the grade's
+budgets, show which path classes miss if the layout stays as it is. The
+figures are setup slack at SS. Tile figures are from the tile sign-off of
+run T3, top figures from the lane sign-off of run X3 (tiles by their
+views), and the two boundary rows also from release 1.3's flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - At 903.3 ps
+     - At 857.1 ps
+   * - Tile, tail sum (coefficient to ``whole``)
+     - +19.1
+     - -27.1 (40 endpoints)
+   * - Tile, ``hyp_i`` to the correlation counters
+     - +21.8
+     - -24.4 (33)
+   * - Tile, correlation counters
+     - +28.5
+     - -17.7 (2)
+   * - Tile, decision chain and histogram bin (R7)
+     - +32.2
+     - -14.0 (7)
+   * - Tile, tentative chain (R2)
+     - +33.3
+     - -12.9 (2)
+   * - Tile, candidates (R6) and thresholds
+     - +54.2
+     - +8.0
+   * - Tile, other inputs and outputs
+     - +60 or more
+     - +14 or more
+   * - Top, adaptation adder
+     - +22.6
+     - -23.6 (12)
+   * - Top, ring port read select (``cross_rdata``)
+     - +42.7
+     - -3.5 (3)
+   * - Top, register file
+     - +43.9
+     - -2.3 (3)
+   * - Top, histogram SRAM read
+     - +60.3
+     - +14.1
+   * - Tile ``map_o`` to the top's R8 (flat)
+     - +43.3
+     - -2.9
+   * - Top to tile ``hyp_i``, ``cw_*``, ``cc_*``, ``ctl_enable_i`` (flat)
+     - +49.6 to +53
+     - +3.4 to +6.5
+   * - ``raw_i`` to the first stage, second stage to ``raw_o``
+     - +40.1, +47.0
+     - +18.9, +25.8
+   * - ``eq_i`` to the tiles and staging, tiles to ``dec_o`` and ``err_o``
+     - +78 or more
+     - +48 or more
+   * - Boundary loop
+     - +207.9 (flat +195.2)
+     - +161.7
+   * - Ring crossings, ``rst_n``
+     - +505 or more
+     - +459 or more
+
+The tile misses by up to 27.1 ps and the top by up to 23.6 ps. The missing
+paths run through carry chains of full adders (tail sum, correlation,
+adaptation) and wide selects, and most of their cells are LVT or RVT: the
+tile is 7.3% SLVT and the top 26.3%. In our own timing of these paths,
+swapping their cells to SLVT without any resizing closed every class but
+the tentative chain (-9 ps, whose cells are already SLVT), and raised the
+tile's share to 11.4% and the top's to 27.8%. The raw bus and the
+boundary loop keep their margins.
+
+The grade therefore takes its time from the flow, in this order. Synthesis
+maps at 857.1 ps, so that the adder chains and the tentative chain come out
+shorter and with more SLVT cells where they are slow. Repair after the
+clock tree and on the global routes then sizes and swaps Vt on what is left,
+and the top's threshold recovery (``flow/dfe_lane/vt_swap.tcl``) takes back
+SLVT cells that have more than 40 ps to spare, which keeps each level under
+32% SLVT. Placement, the clock tree and their settings stay as in release
+1.3. An RTL change, as a patch on release 1.3's sources, is kept for a
+path class that the routed grade still misses after that. The spare latency
+stage outside the boundary loop (see Known risks) would serve the
+``map_o`` wire, and a fifth adder stage the adaptation adder. Neither was
+needed: the results and the paths are in ``runs/grade_g56.rst``.
+
+Floorplan, tile placement, the SRAM's place, pins and grid are release
+1.3's, made by the same scripts with the grade's settings in
+``flow/dfe_tile/g56.mk`` and ``flow/dfe_lane/g56.mk``. The tile's outline
+and pins do not change, so the lane's geometry, which follows from the
+tile's abstract, is the same, and the build compares the grade's lane LEF
+with release 1.3's pin by pin (``make views-pins``).
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries release 1.3's spare plan (cluster mix, 16 clusters in
+the tile and 28 in the top, all RVT, names, tie-offs, off the chains), but
+the clusters are placed with the logic instead of on the routed layout.
+Once detailed placement and the top's placement repair are done,
+``eco/spares_placed.tcl`` plans the clusters on the legal placement,
+puts each cluster's cells at its target and legalizes every cell, so that
+the spares find room beside their targets. Legalizing the spares alone
+around held cells put some of them 26 um (tile) and 173 um (top) from
+their targets, in the nearest gap wide enough for a flop.
+The clock tree, repair and routing then take them as they take any cell.
+Spares and their tie nets are dont_touch, because repair would otherwise
+give every spare input a tie cell of its own.
+
+The top's control unit, adaptation unit, histogram and ring node share the
+mid-array region, so their eight clusters are placed as one set over all of
+their cells (``eco/spare_plan_joint.py``) rather than two to each. With two
+to each, the eight clusters came in two heaps at a third and at two thirds
+of the region's height, and the ring node's far cells were 44.7 um from a
+spare. Reach is measured
+from every logic cell to the nearest spare of each kind, not to a cluster's
+middle (``eco/spare_reach.py``), against the limits of release 1.3: 15 um
+in the tile, 60 um in the top and 32 um in the four units.
 
 Known risks
 -----------

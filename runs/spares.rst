@@ -65,8 +65,8 @@ With every existing net dont_touch, the router still changed the wires of
 neighbour nets to reach the new cells' pins: 13 in the tile (29 rerouted in
 all, goal 32) and 225 in the top (253, goal 260). The top's goal was 56,
 one neighbour for each tie net as the tile needed, until run U2 showed 225.
-Why the top needs so many more was not analysed. Only the tie nets are
-new. The tile's LEF is the start's byte for
+Why the router moves held wires, and why the top needs so many more, is
+in "Why the router changed other nets" below. Only the tie nets are new. The tile's LEF is the start's byte for
 byte, so the lane takes the spare tile unchanged.
 
 The first plan put the clusters farthest point first and the top's group
@@ -423,7 +423,109 @@ What was not run
   the bench against the model.
 - No gate-level fault of the changed cone was simulated; the netlists are
   proved equal to release 1.3's netlist instead.
-- The top's spare stage changed the wires of 225 untouched nets (above).
+- The top's spare stage changed the wires of 225 untouched nets (above,
+  with the cause below).
 - The spares' reach is measured to the middle of a cluster, not to each
   cell. A cluster's cells lie within 2.4 um (tile) and 9.2 um (top) of
-  that middle, measured at the cells' corners.
+  that middle, measured at the cells' corners. Measured from each logic
+  cell to the nearest spare of each kind (``eco/spare_reach.py``, which the
+  56 GBd grade uses), release 1.3 misses its limits: the tile by 0.7 um
+  (``sdfh`` at 15.7 um, limit 15) and the ring node by 0.5 um (``aoi22``
+  at 32.5 um, limit 32); every other kind and set is within them. Release
+  1.3 stays signed off on the cluster-middle measure.
+
+Why the router changed other nets
+---------------------------------
+
+The spare stage holds every net of the start as dont_touch before detailed
+routing, yet U3 changed the wires of 225 existing nets and T3 those of 13.
+We reran the stage on the same starts outside the build, writing a DEF after
+each step, and compared the NETS section net by net. The reruns gave U3's
+and T3's databases byte for byte. No wire changes at the removal of the
+fillers, the incremental global route, the placement of the spares or the
+filler placement. Every change is made in the detailed router's call. The
+finishing steps change no wire either, because ``6_1_fill.odb`` equals the
+stage's ``5_route.odb`` and a DEF written from that database equals
+``final.def``. No change is an artefact of how the DEF is written. Every
+changed net lost shapes and gained others, and no net changed its pins or
+properties.
+
+The router does not keep held nets. Sound wires that are already in the
+design are loaded and kept unless the router needs the room, and then it
+moves them, dont_touch or not. A rerun without setting dont_touch on any net
+gave the same databases byte for byte, in both levels. The router has two
+reasons to move a held wire. First, ``SDFHx1`` is the only spare with shapes
+on M2 (its D, SI and SE pins and an obstruction), and it can land under held
+M2 wires. Checked before the tie nets were routed, the top had 48 M2
+violations between held wires and 11 of the new flops (29 of them shorts)
+and the tile had 13 shorts with 8 flops. Those are 25 nets in the top and
+10 in the tile, and the router moved every one of them. Second, the router
+makes room for the tie nets, which reach 26 inputs in each cluster. With
+the tie nets left open it changed 27 nets in the top and 10 in the tile.
+With clusters that lack the flop, so that only the tie nets ask for room,
+it changed 309 and 3. The counts move with the course the repair takes, so
+the classes below are by shape and not by reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change of an existing net
+     - Top (U3)
+     - Tile (T3)
+   * - Held M2 wire in conflict with a new flop's M2 pin or obstruction
+     - 25
+     - 10
+   * - Wire rerouted, pin vias kept
+     - 130
+     - 2
+   * - Wire rerouted, and the M1 via on an existing cell's pin moved
+     - 58
+     - 0
+   * - Metal patch only, moved or added
+     - 12
+     - 1
+   * - All
+     - 225
+     - 13
+
+Every changed net has a changed shape within 2.3 um of a spare cell in the
+top and within 0.35 um in the tile, and within 2.5 um of a tie net's wire.
+In the top the changed nets lost 1,948 shapes and gained 2,373, for 5.8 um
+more wire, and their highest changed layer is M4 for 83 of them and M6 or
+M7 for 51. Two examples from the top, in database units (1,000 per micron)
+with the DEF's ``*`` written out::
+
+   _00635_ (over spare_c00_sdfh/SI)
+     E3         M2 ( 249237 26577 ) ( 249885 26577 )   M3 ( 249885 26577 ) ( 249885 27927 )
+     U3         M3 ( 249237 26577 ) ( 249237 27084 )   M4 ( 249237 27084 ) ( 249885 27084 )
+                M3 ( 249885 27084 ) ( 249885 27927 )
+   _00356_ (beside spare_c05_tiehi)
+     E3         M1 ( 257715 27999 ) VIA12   M2 ( 257715 27999 ) ( 257769 27999 )
+     U3         M1 ( 257715 27963 ) VIA12   M2 ( 257715 27963 ) ( 257769 27963 )
+
+The top needs so many more because three of its group clusters share the
+most crowded patch of the mid-array region. Clusters c00 (control), c02
+(adaptation) and c05 (histogram) account for 31, 40 and 139 of the 225 nets.
+Around their targets logic cells cover 82% to 93% of an 8 um square, with
+2,460 to 2,630 um of held M2 to M4 wire in it. The other group clusters see
+60% to 67% and 1,010 to 1,640 um, and the tile's clusters at most 76% and
+1,530 um. With so few free sites the cells of these three clusters were
+placed up to 8.5 um from their targets and spread over 12 to 17 um (width
+plus height), so their tie nets are 21 to 26 um long against 6 to 10 um
+elsewhere. The top's detailed route went through six iterations to reach
+no violation (114, 44, 74, 32, 22 and 0), against the tile's three (22, 1
+and 0).
+
+Note that the stage's own report counts only the tie nets it made (28 and
+16), so it cannot show the neighbours. Holding the wires harder does not
+work. With the wires of every held net marked FIXED, the tile's route
+stopped at once because one spare input (``spare_c12_xor2/A``) had no way
+in. This was not tried on the top.
+
+A flow that places the spares before routing avoids the problem. No wire
+exists when the spares go in, so nothing is held and no count of rerouted
+nets applies, and the router routes around the flops' M2 shapes from the
+start. It gives up the signed-off routing of the start, so it fits a level
+that is routed anew. The 56 GBd grade is such a level, and its flow places
+the spares with the logic after detailed placement
+(``eco/spares_placed.tcl``, ``runs/grade_g56.rst``).
