@@ -33,6 +33,23 @@ dfe_lane_eco,setup_slack_ns,0.023445
 dfe_lane_eco,synth_cells,9522
 dfe_lane_eco,timed_endpoints,14772
 dfe_lane_eco,wire_length_um,470483
+dfe_lane_g56,bench_cycles,12131
+dfe_lane_g56,bench_latency_cycles,10
+dfe_lane_g56,bench_raw_latency_cycles,2
+dfe_lane_g56,bench_symbols_per_cycle,48
+dfe_lane_g56,cell_area_um2,2915.5
+dfe_lane_g56,core_area_um2,63894.3
+dfe_lane_g56,die_area_um2,63894.3
+dfe_lane_g56,excepted_endpoints,3530
+dfe_lane_g56,exceptions,30
+dfe_lane_g56,hold_slack_ns,0.008067
+dfe_lane_g56,max_delays_ns,14.8571
+dfe_lane_g56,period_ns,0.8571
+dfe_lane_g56,power_mw,116.337
+dfe_lane_g56,setup_slack_ns,0.036083
+dfe_lane_g56,synth_cells,9939
+dfe_lane_g56,timed_endpoints,14776
+dfe_lane_g56,wire_length_um,488579
 dfe_lane_metal,bench_cycles,12129
 dfe_lane_metal,bench_latency_cycles,10
 dfe_lane_metal,bench_raw_latency_cycles,2
@@ -83,6 +100,22 @@ dfe_tile,setup_slack_ns,0.019128
 dfe_tile,synth_cells,11895
 dfe_tile,timed_endpoints,10420
 dfe_tile,wire_length_um,67389.9
+dfe_tile_g56,bench_cycles,12131
+dfe_tile_g56,bench_latency_cycles,10
+dfe_tile_g56,bench_raw_latency_cycles,2
+dfe_tile_g56,bench_symbols_per_cycle,48
+dfe_tile_g56,cell_area_um2,2063
+dfe_tile_g56,core_area_um2,3291.58
+dfe_tile_g56,die_area_um2,3421.05
+dfe_tile_g56,excepted_endpoints,0
+dfe_tile_g56,exceptions,1
+dfe_tile_g56,hold_slack_ns,0.005727
+dfe_tile_g56,period_ns,0.8571
+dfe_tile_g56,power_mw,7.71536
+dfe_tile_g56,setup_slack_ns,0.024626
+dfe_tile_g56,synth_cells,12083
+dfe_tile_g56,timed_endpoints,10420
+dfe_tile_g56,wire_length_um,68994.3
 dfe_tile_spare,bench_cycles,12129
 dfe_tile_spare,bench_latency_cycles,10
 dfe_tile_spare,bench_raw_latency_cycles,2
