@@ -13,6 +13,57 @@ specified in :doc:`interface` and the design in :doc:`specification`. Every
 pin's place is listed in `Pin order`_, as written from the pin table
 ``flow/dfe_lane/pins.csv``.
 
+Speed grades
+------------
+
+The lane comes in two grades with the same function, footprint, pins, pin
+order and register map. The 56 GBd grade (``dfe_lane_g56`` on
+``dfe_tile_g56``) drops in where release 1.3's lane stands, and ``ID``
+reads revision 0x03 in both, so software cannot tell them apart. Release
+1.3 is the signed-off grade; the 56 GBd grade is not signed off yet (three
+bench runs are open, see the README). What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 53.125 GBd (release 1.3)
+     - 56 GBd grade (run F1)
+   * - ``clk``
+     - 903.3 ps (1.107 GHz)
+     - 857.1 ps (1.1667 GHz)
+   * - ``eq_i`` input budget
+     - 320 ps
+     - 304 ps
+   * - ``dec_o``, ``err_o`` output budget
+     - 360 ps
+     - 342 ps
+   * - ``raw_i`` input, ``raw_o`` output budget
+     - 495 ps each
+     - 470 ps each
+   * - ``ring_i``, ``ring_o`` (``ring_clk``, 250 MHz)
+     - 2,000 ps
+     - 2,000 ps
+   * - ``clk`` insertion, views at 10 ps transition, SS
+     - 352.7 to 436.1 ps
+     - 345.3 to 410.2 ps
+   * - ``clk`` insertion, FF
+     - 195.0 to 246.5 ps
+     - 186.2 to 227.6 ps
+   * - ``ring_clk`` insertion, SS and FF
+     - 152.5 to 160.9 ps, 87.1 to 93.1 ps
+     - 181.5 to 189.5 ps, 101.9 to 107.9 ps
+   * - Power at TT on the workload
+     - 111.7 mW
+     - 116.3 mW
+   * - Static IR drop, VDD and VSS
+     - 0.87%, 1.18%
+     - 0.91%, 1.21%
+
+The chip's constraints for a grade take its budgets and period, and its
+clock tree takes the insertion delay from that grade's views
+(``build/views/g56`` for the 56 GBd grade).
+
 Hand-off views
 --------------
 

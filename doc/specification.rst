@@ -1263,7 +1263,10 @@ SLVT cells that have more than 40 ps to spare, which keeps each level under
 path class that the routed grade still misses after that. The spare latency
 stage outside the boundary loop (see Known risks) would serve the
 ``map_o`` wire, and a fifth adder stage the adaptation adder. Neither was
-needed: the results and the paths are in ``runs/grade_g56.rst``.
+needed. In the grade's layout (run F1) every class meets at SS, the tile
+by +24.6 ps, the top by +36.1 ps on the tiles' views and the flat lane by
++20.7 ps, with 7.3% SLVT in the tile and 22.6% in the top
+(``runs/grade_g56.rst`` has each class before and after).
 
 Floorplan, tile placement, the SRAM's place, pins and grid are release
 1.3's, made by the same scripts with the grade's settings in

@@ -540,6 +540,40 @@ deck's count. The commit is the one whose files made the run.
      - as before
      - as before
      - 96aad3c
+   * - G1
+     - 56 GBd tile and lane, spares legalized alone after detailed
+       placement
+     - tile whole sign-off
+     - +30.1
+     - 0
+     - +8.9
+     - 1
+     - 0
+     - tile 12,083 synthesized
+     -
+     - before 49edf67 (files not committed)
+   * - G4
+     - 56 GBd lane, spares placed with the logic, joint group clusters
+     - lane whole sign-off
+     - +36.1
+     - 0
+     - +8.1
+     - 6
+     - 0
+     - top 9,939 synthesized; 21,318 after layout
+     - 69.9% of the core
+     - 49edf67
+   * - F1
+     - 56 GBd tile and lane from empty folders, 4 threads
+     - whole sign-offs with ``--record``, ``checks-g56``
+     - tile +24.6, lane +36.1, flat +20.7
+     - 0
+     - tile +5.7, lane +8.1, flat +8.1
+     - tile 1, top 6
+     - 0
+     - tile 13,337, top 21,318
+     - tile 60.2% (scan netlist and taps)
+     - 07d3b44
 
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
@@ -571,9 +605,12 @@ Records
   makes release 1.3 in metal on them (X1 to X3), and holds the closing
   ``make signoff`` runs of all three releases (M7, M8) and the proof of
   the count.
+- :doc:`grade_g56` lays out the 56 GBd grade (G1 to G4, F1) and compares
+  it with release 1.3.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the
 flow's picture script of its level. ``spares_lane.png`` (X3) and
-``spares_tile.png`` (T3) mark the spare cells (``make spare-pictures``). ``lane_small.png`` is ``lane_final.png``
+``spares_tile.png`` (T3) mark the spare cells (``make spare-pictures``),
+and ``grade_lane.png`` (F1) the grade's (``make GRADE=g56 grade-pictures``). ``lane_small.png`` is ``lane_final.png``
 scaled to 1,000 pixels wide (``convert -resize 1000x``) for the README.
