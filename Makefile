@@ -12,23 +12,28 @@ include tools/tools.mk
 # Without GRADE the make builds release 1.1 and the releases on it. GRADE=g56
 # builds the 56 GBd grade from release 1.3's patched sources, in folders of
 # its own, with its own constraints and a settings file beside each level's
-# config.mk.
+# config.mk. The grade's tile is release 1.3's RTL, and its lane carries one
+# more patch (eco/release_1_4.patch).
 GRADE ?=
 GRADES := g56
 ifeq ($(GRADE),)
 GRADE_TAG :=
 GRADE_SOURCE := .
 GRADE_SOURCE_READY :=
+TILE_SOURCE := .
+TILE_SOURCE_READY :=
 else ifneq ($(filter $(GRADE),$(GRADES)),)
 GRADE_TAG := _$(GRADE)
-GRADE_SOURCE := build/dfe_lane_metal/source
-GRADE_SOURCE_READY := $(BUILD)/dfe_lane_metal/source/applied
+GRADE_SOURCE := build/dfe_lane$(GRADE_TAG)/source
+GRADE_SOURCE_READY := $(BUILD)/dfe_lane$(GRADE_TAG)/source/applied
+TILE_SOURCE := build/dfe_lane_metal/source
+TILE_SOURCE_READY := $(BUILD)/dfe_lane_metal/source/applied
 else
 $(error GRADE must be empty or one of $(GRADES), not $(GRADE))
 endif
 
 # Tile sources and flow
-TILE_RTL := $(patsubst ./%,%,$(addprefix $(GRADE_SOURCE)/,rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(sort $(wildcard rtl/dfe_tile*.sv))))
+TILE_RTL := $(patsubst ./%,%,$(addprefix $(TILE_SOURCE)/,rtl/dfe_pkg.sv rtl/dfe_clock_gate.sv $(sort $(wildcard rtl/dfe_tile*.sv))))
 TILE_SDC := constraints/dfe_tile$(GRADE_TAG).func.sdc
 TILE_FLOW := flow/dfe_tile
 TILE_CONFIG := $(TILE_FLOW)/$(or $(GRADE),config).mk
@@ -83,7 +88,7 @@ TILE_ROUTE_INPUTS := $(TILE_FLOW)/config.mk $(call GRADE_CONFIG,$(TILE_FLOW))
 
 # A grade's sources are release 1.3's, patched in the build.
 ifneq ($(GRADE),)
-$(TILE_BUILD)/inputs/synth: $(GRADE_SOURCE_READY)
+$(TILE_BUILD)/inputs/synth: $(TILE_SOURCE_READY)
 endif
 
 $(TILE_BUILD)/inputs/synth: FORCE
@@ -334,7 +339,7 @@ signoff-g56:
 checks-g56:
 	$(MAKE) -k GRADE=g56 checks view-correlation spare-reach-grade CHECKS=$(BUILD)/checks/g56 \
 	    FOUR_STATE=$(BUILD)/checks/g56/four_state \
-	    CHECK_LANE_RTL='$(addprefix build/dfe_lane_metal/source/,$(LANE_RTL))' \
+	    CHECK_LANE_RTL='$(addprefix build/dfe_lane_g56/source/,$(LANE_RTL))' \
 	    CHECK_LANE_NETLIST=$(BUILD)/dfe_lane_g56/synth/dfe_lane.v
 
 signoff-1.1:

@@ -1,28 +1,28 @@
 {
   "top": "dfe_lane",
   "files": [
-    "build/dfe_lane_metal/source/rtl/dfe_pkg.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_adapt.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_clock_gate.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_control.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_hist_ram.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_histogram.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_lane.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_raw_pipe.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_registers.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_reset_sync.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_reset_tree.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_resolver.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_ring_node.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_ring_port.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_stage.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_sync2.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_tile.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_tile_candidates.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_tile_coefficients.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_tile_correlation.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_tile_tail_sum.sv",
-    "build/dfe_lane_metal/source/rtl/dfe_tile_tentative.sv"
+    "build/dfe_lane_g56/source/rtl/dfe_pkg.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_adapt.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_clock_gate.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_control.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_hist_ram.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_histogram.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_lane.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_raw_pipe.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_registers.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_reset_sync.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_reset_tree.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_resolver.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_ring_node.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_ring_port.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_stage.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_sync2.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_tile.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_tile_candidates.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_tile_coefficients.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_tile_correlation.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_tile_tail_sum.sv",
+    "build/dfe_lane_g56/source/rtl/dfe_tile_tentative.sv"
   ],
   "inc": [],
   "clocks": [

@@ -26,20 +26,20 @@
   "bench": {
     "top": "dfe_lane_tb",
     "files": [
-      "build/dfe_lane_metal/source/rtl/dfe_adapt.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_control.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_hist_ram.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_histogram.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_lane.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_raw_pipe.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_registers.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_reset_sync.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_reset_tree.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_resolver.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_ring_node.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_ring_port.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_stage.sv",
-      "build/dfe_lane_metal/source/rtl/dfe_sync2.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_adapt.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_control.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_hist_ram.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_histogram.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_lane.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_raw_pipe.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_registers.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_reset_sync.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_reset_tree.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_resolver.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_ring_node.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_ring_port.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_stage.sv",
+      "build/dfe_lane_g56/source/rtl/dfe_sync2.sv",
       "build/dfe_lane_metal/source/tb/dfe_lane_tb.sv"
     ],
     "inc": [],

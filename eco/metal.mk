@@ -31,6 +31,23 @@ $(METAL_SOURCE)/applied: $(METAL_BUILD)/inputs/source $(ECO_SOURCE)/applied
 
 $(METAL_RTL): $(METAL_SOURCE)/applied ;
 
+# Sources of the 56 GBd grade: release 1.3's with the grade's own patch
+G56_PATCH := eco/release_1_4.patch
+G56_BUILD := $(BUILD)/dfe_lane_g56
+G56_SOURCE := $(G56_BUILD)/source
+G56_RTL := $(addprefix $(G56_SOURCE)/,$(LANE_RTL))
+
+$(G56_BUILD)/inputs/source: FORCE
+	$(call stamp,$@,$(G56_PATCH) $(METAL_PATCH) $(ECO_SOURCE_INPUTS))
+
+$(G56_SOURCE)/applied: $(G56_BUILD)/inputs/source $(METAL_SOURCE)/applied
+	rm -rf $(G56_SOURCE) && mkdir -p $(G56_SOURCE)
+	cp -r $(METAL_SOURCE)/rtl $(METAL_SOURCE)/model $(METAL_SOURCE)/tb $(METAL_SOURCE)/tests $(G56_SOURCE)/
+	patch -d $(G56_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(G56_PATCH)
+	touch $@
+
+$(G56_RTL): $(G56_SOURCE)/applied ;
+
 $(METAL_BUILD)/inputs/rtl: $(METAL_SOURCE)/applied FORCE
 	$(call stamp,$@,$(METAL_RTL))
 

@@ -73,8 +73,8 @@ reason = "outside resets, released through two-flop synchronizers in their own d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_port.cross_ack", "u_reset_tree.leaf_rst_n[12]"]
-reason = "the acknowledge and the clk domain's reset leaf, each through a two-flop synchronizer into ring_clk (u_ack_sync, u_lane_ready_sync)"
+from = ["u_control.u_port.cross_ack"]
+reason = "the acknowledge, through a two-flop synchronizer into ring_clk (u_ack_sync)"
 
 [[crossing]]
 scheme = "synchroniser"

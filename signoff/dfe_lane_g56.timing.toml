@@ -1,4 +1,4 @@
-# Lane top of the 56 GBd grade: modes
+# Lane top of the 56 GBd grade: modes and the ring side's reset crossing
 
 [[mode]]
 name = "func"
@@ -7,3 +7,8 @@ sdc = ["constraints/dfe_lane_g56.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dfe_lane_g56.shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_tree.held_n"]
+reason = "the end of the clk reset's stretch, two edges before the leaves, through a two-flop synchronizer into ring_clk (u_lane_ready_sync, eco/release_1_4.patch)"
