@@ -10,5 +10,5 @@ sdc = ["constraints/dfe_lane_g56.shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_tree.held_n"]
-reason = "the end of the clk reset's stretch, two edges before the leaves, through a two-flop synchronizer into ring_clk (u_lane_ready_sync, eco/release_1_4.patch)"
+from = ["u_reset_tree.ring_view_rst_n"]
+reason = "the ring side's own view of the clk reset, a register that releases four edges before the leaves, through a two-flop synchronizer into ring_clk (u_lane_ready_sync, eco/release_1_4.patch)"
