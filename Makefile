@@ -326,10 +326,12 @@ signoff-53:
 	$(MAKE) signoff-1.3 || status=1; \
 	exit $$status
 
-# The grade's tile and lane, their sign-off and every own check of its lane
+# The grade's tile and lane, their sign-off and every own check of its lane.
+# The tile's sign-off runs the lane's bench, so the lane's patched sources
+# come first.
 signoff-g56:
 	status=0; \
-	$(MAKE) GRADE=g56 final-tile abstract-tile || exit 1; \
+	$(MAKE) GRADE=g56 final-tile abstract-tile $(G56_SOURCE)/applied || exit 1; \
 	$(SIGNOFF_RUN) signoff/dfe_tile_g56.toml || status=1; \
 	$(MAKE) GRADE=g56 final-lane || exit 1; \
 	$(SIGNOFF_RUN) signoff/dfe_lane_g56.toml || status=1; \
