@@ -274,10 +274,12 @@ ci-early: ci-layout
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
 	$(MAKE) GRADE=g56 ci-grade
 
-# The 56 GBd grade placed, and its early sign-off at both levels
+# The 56 GBd grade placed, its early sign-off at both levels, and ring reads
+# across its clk reset release
 .PHONY: ci-grade
 ci-grade:
-	$(MAKE) metal-source
+	$(MAKE) metal-source $(G56_SOURCE)/applied
+	$(MAKE) reset-flood CHECKS=$(SIGNOFF_CI)/checks$(GRADE_TAG) CHECK_LANE_RTL='$(LANE_RTL)'
 	$(MAKE) ci-tile abstract-tile place-lane
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile$(GRADE_TAG).toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile$(GRADE_TAG)_early
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane$(GRADE_TAG).toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane$(GRADE_TAG)_early
@@ -339,7 +341,7 @@ signoff-g56:
 	exit $$status
 
 checks-g56:
-	$(MAKE) -k GRADE=g56 checks view-correlation spare-reach-grade CHECKS=$(BUILD)/checks/g56 \
+	$(MAKE) -k GRADE=g56 checks view-correlation spare-reach-grade reset-flood CHECKS=$(BUILD)/checks/g56 \
 	    FOUR_STATE=$(BUILD)/checks/g56/four_state \
 	    CHECK_LANE_RTL='$(addprefix build/dfe_lane_g56/source/,$(LANE_RTL))' \
 	    CHECK_LANE_NETLIST=$(BUILD)/dfe_lane_g56/synth/dfe_lane.v

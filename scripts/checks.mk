@@ -1,9 +1,9 @@
 # Checks of our own beside the sign-off command: flat timing and skew across
-# the hierarchy, SLVT share, floorplan targets, scan shift and a four-state
-# simulation after reset
+# the hierarchy, SLVT share, floorplan targets, scan shift, a four-state
+# simulation after reset and ring reads across the clk reset release
 
 .PHONY: checks flat-timing view-correlation clock-skew slvt-share layout-targets scan-shift scan-shift-tile scan-shift-lane \
-        four-state four-state-rtl four-state-netlist
+        four-state four-state-rtl four-state-netlist reset-flood
 
 # Layouts
 # The checks take the final layouts and their extracted parasitics. With
@@ -194,3 +194,16 @@ four-state-netlist: $(CELL_MODELS) $(TILE_NETLIST) $(CHECK_LANE_NETLIST) tb/xche
 	$(call simulate,$(FOUR_STATE)/netlist.f,dfe_lane_xcheck_tb,$(FOUR_STATE)/netlist.log,$(NETLIST_SIMULATION) --seed 1)
 	@grep 'cycles checked' $(FOUR_STATE)/netlist.log
 	@grep -q '^FOUR-STATE PASS' $(FOUR_STATE)/netlist.log || { tail -5 $(FOUR_STATE)/netlist.log; exit 1; }
+
+# Ring reads across the clk reset release
+# The bench floods the node with reads of CYCLE at 40 phases of ring_clk,
+# with one release and with a short rst_n pulse on a crossing.
+RESET_FLOOD := $(CHECKS)/reset_flood
+RESET_FLOOD_PERIOD ?= 0.8571
+
+reset-flood: $(CHECK_LANE_RTL) tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tests/reset_flood_tb.sv
+	@mkdir -p $(RESET_FLOOD)
+	@printf '%s\n' $(abspath $^) > $(RESET_FLOOD)/rtl.f
+	$(call simulate,$(RESET_FLOOD)/rtl.f,dfe_lane_reset_flood_tb,$(RESET_FLOOD)/rtl.log,+period_ns=$(RESET_FLOOD_PERIOD))
+	@grep '^period' $(RESET_FLOOD)/rtl.log
+	@grep -q '^RESET FLOOD PASS' $(RESET_FLOOD)/rtl.log || { tail -5 $(RESET_FLOOD)/rtl.log; exit 1; }
