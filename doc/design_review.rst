@@ -6,8 +6,9 @@ it (S), and in the reviews of release 1.2's change (R12) and of release
 1.3's spare plan and change (R13) before they were written (R13-7 and
 R13-8 from the review of the registered all-ones term that release 1.3
 took after its first metal-only run), and in the review of the 56 GBd
-grade's plan before its final layout (R14), each with the case that fails
-and how the design answers it.
+grade's plan before its final layout (R14, with R14-16 to R14-22 from the
+review of the grade's lane patch), each with the case that fails and how
+the design answers it.
 
 .. list-table::
    :header-rows: 1
@@ -337,15 +338,14 @@ and how the design answers it.
        after the first word, reaches the node before the ring side has
        seen the ``clk`` domain leave reset, and the lane answers ``error``
        (data 2) where the case expects ok. Coverage, mutants and the
-       netlist runs stop on the same runs, at both levels. The RTL is
-       release 1.3's and answers as the register ring requires.
+       netlist runs stop on the same runs, at both levels.
      - serious
-     - None in the design, since function and latencies must stay, and
-       the cases and bench are locked and may not be patched. The runs
-       stay open for the grade in ``signoff/pending``, with the cause.
-       The same runs pass at 0.870 ns and fail at 0.866 ns.
-     - Sign-off bench of ``dfe_tile_g56`` and ``dfe_lane_g56`` (open);
-       the period sweep in ``runs/grade_g56.rst``
+     - The grade's lane patch (``eco/release_1_4.patch``) gives the ring
+       node a view of the reset that releases at edge 34, four edges
+       before the leaves (R14-16). Cases and bench are unchanged.
+     - Sign-off bench, netlist runs, coverage and mutants of
+       ``dfe_tile_g56`` and ``dfe_lane_g56`` in M12; the period and phase
+       sweeps in ``runs/grade_g56.rst``
    * - R14-2
      - The grade's joint cluster plan was an option of
        ``eco/spare_plan.py``, which release 1.3's spare plans depend on by
@@ -355,15 +355,15 @@ and how the design answers it.
      - The joint plan is a script of its own
        (``eco/spare_plan_joint.py``); ``eco/spare_plan.py`` is release
        1.3's again.
-     - ``git diff 7607784 -- eco/spare_plan.py`` is empty; run M9 rebuilds
-       release 1.3 to the DEFs of T3, U3 and X3
+     - ``git diff 7607784 -- eco/spare_plan.py`` is empty; run M12
+       rebuilds release 1.3 with the figures of T3, U3 and X3
    * - R14-3
      - The four-state check wrote into ``build/checks/four_state`` for
        every release and grade, and ``make signoff`` now runs the grade's
        checks beside release 1.1's, so each could read the other's log.
      - serious
      - ``checks-g56`` gives the check a folder of its own.
-     - ``checks-g56`` in run F1 and in M9
+     - ``checks-g56`` in runs F1 and M12
    * - R14-4
      - The tile's budgets made from top wires keep their picoseconds, but
        in flat timing the top takes more on 14 of 15 port classes
@@ -391,7 +391,7 @@ and how the design answers it.
      - minor
      - None; the runs repeat exactly at a pinned thread count, and the
        check runs in every ``checks-g56``.
-     - ``spare-reach-grade`` in F1 and M9
+     - ``spare-reach-grade`` in F1 and M12
    * - R14-7
      - The specification's grade section named a record that did not
        exist yet and said that the grade runs the whole bench list.
@@ -411,7 +411,7 @@ and how the design answers it.
      - note
      - ``checks-g56`` runs ``view-correlation``, and ``make signoff``
        ends with ``views-pins``.
-     - F1 and M9
+     - F1 and M12
    * - R14-10
      - The grade's locked tile limits have no die-area goal.
      - note
@@ -422,7 +422,7 @@ and how the design answers it.
      - ``make signoff`` could run 18 threads on 15 cores.
      - note
      - The grade's half runs on 4 threads.
-     - M9
+     - M12
    * - R14-12
      - Run in the working build, CI writes the grade's tile views from
        its placement, which a later lane build would take.
@@ -446,5 +446,61 @@ and how the design answers it.
    * - R14-15
      - The grade's levels had no row in ``runs/signoff.csv``.
      - note
-     - Recorded from run F1.
-     - ``record`` in M9
+     - Recorded from run F1, and again from M12 after the lane patch.
+     - ``record`` in M12
+   * - R14-16
+     - The first lane patch took the node's view from the end of the
+       stretch (``held_n``, edge 36). The bench passed at its own
+       ``ring_clk`` phase by 225 ps, less than the crossing may take, and
+       8 of 40 phases still failed the three runs.
+     - serious
+     - A register of its own that releases at edge 34 (``ring_view_rst_n``),
+       which leaves 0.86 ns for the crossing.
+     - Phase sweep, 40 of 40 at 857.1 and 903.3 ps, in
+       ``runs/grade_g56.rst``
+   * - R14-17
+     - With the early view, a request taken in the last cycles of reset is
+       already up when the ring port leaves reset. The port then never sees
+       the line low, never serves it, and the node answers busy until a
+       ring reset. The order holds only while the ``clk`` period is under
+       8 ns divided by the edges between view and port (1.33 ns, release 1.3
+       4 ns).
+     - serious
+     - None in the design, since the grade is specified at 857.1 ps. The
+       specification and the integration notes give the bound, and the
+       ring port asserts that its first sample after reset reads low.
+     - ``make reset-flood`` in ``checks-g56``. Clean at 40 phases up to
+       1.33 ns, and the assertion fires from 1.36 ns
+   * - R14-18
+     - When ``rst_n`` falls, the view falls at the first edge and the units
+       at the fourth, so above 1.33 ns the node could abort a request that
+       the ``clk`` side then executes. Its effect is lost in the same
+       reset, as in release 1.3.
+     - note
+     - None.
+     - ``make reset-flood`` (``rst_n`` pulses across requests)
+   * - R14-19
+     - The integration notes, the specification's reset paragraph and its
+       grade section still described the leaf as the node's view and the
+       grade's RTL as release 1.3's.
+     - minor
+     - Rewritten for the grade.
+     - None needed
+   * - R14-20
+     - The new assertion cannot fire in the locked cases, which send no
+       request across a release.
+     - minor
+     - A directed check floods the node across the release.
+     - ``make reset-flood``. It fails at 1.5 ns and with the view taken at
+       edge 2
+   * - R14-21
+     - With ``held_n`` as the crossing's source, one register fed the
+       synchronizer, the stretch's own enable and the root.
+     - minor
+     - The view is a register that drives the synchronizer alone.
+     - ``crossings`` in the sign-off of ``dfe_lane_g56``
+   * - R14-22
+     - The name ``ready_n`` read as an active-low ready.
+     - note
+     - Named ``ring_view_rst_n``.
+     - None needed

@@ -743,6 +743,8 @@ port accepts a transfer while the logic behind it is in reset.
    the lane out of reset only two ``ring_clk`` edges after the leaf rises,
    by which time every unit has left reset. The datapath restarts from
    zeros, the raw pipe gives 0 until it refills, and the histogram sweeps.
+   The 56 GBd grade's node reads a register of its own that releases at
+   edge 34 instead of the leaf (`Ring side's view of the reset`_).
 
 ``ring_rst_n`` alone
    The ring node clears its output, its request line and any waiting
@@ -1091,15 +1093,66 @@ has a second speed grade: release 1.3's function with ``clk`` at 56 GBd / 48
 release 1.3 sits, with the same outline (506.74 x 126.09 um), pin positions
 and pin order, and it is signed off as two levels of its own,
 ``dfe_tile_g56`` and ``dfe_lane_g56``. Release 1.3 stays the 53.125 GBd
-grade. The RTL, cycle latencies, register map and ``ID`` (revision 0x03)
-are release 1.3's, so software cannot tell the two grades apart by a
-register. The grade runs release 1.3's whole bench list with its cases as
-they are. Three of its runs (``ring``, ``hist`` and ``interval``) send their
-first ring access two cycles after the first word, which at 857.1 ps comes
-before the ring side has seen the ``clk`` domain leave reset. The lane then
-answers ``error``, as the register ring requires, where the cases, made for
-903.3 ps, expect ok. The same runs pass at 0.870 ns and fail at 0.866 ns,
-so they stay open for the grade (``signoff/pending``).
+grade. Its cycle latencies, register map and ``ID`` (revision 0x03) are
+release 1.3's, so software cannot tell the two grades apart by a register.
+The tile's RTL is release 1.3's. The lane's differs in one place, the
+clock of the ring side's view of the ``clk`` reset (below), and runs
+release 1.3's whole bench list with its cases as they are.
+
+Ring side's view of the reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three bench runs (``ring``, ``hist`` and ``interval``) send their first ring
+access two cycles after the first word. With release 1.3's RTL the ring
+node reads the ``clk`` domain out of reset two ``ring_clk`` edges after a
+leaf of the reset tree rises (edge 38), and at 857.1 ps the access comes
+earlier than that, so the lane answers ``error`` where the cases expect
+ok::
+
+   ERROR at 85.300 ns, segment 0 cycle 7: ring operation 0 ({valid 1 kind 00
+   hop 0 address 001 data 00000000}): answer {valid 1 kind 11 hop 0 address
+   001 data 00000002}, expected {valid 1 kind 10 hop 0 address 001 data
+   00000060}
+
+Whether the access wins depends on where the ``ring_clk`` edges fall
+against edge 38. With the bench's own phase, release 1.3's RTL fails the
+three runs at 0.82, 0.84, 0.8571, 0.92 and 0.95 ns of the periods we tried
+and passes them at 0.78, 0.80, 0.87 to 0.9033 ns and from 1.0 ns up. Over
+40 phases of ``ring_clk`` it fails 24 of them even at 903.3 ps.
+
+The access is answered at every phase once the node's view rises at least
+6 ns, plus the crossing's delay, before edge 42, where the bench's request
+reaches the node. The grade's patch (``eco/release_1_4.patch``) therefore
+gives the node a view of its own, a register in the reset tree
+(``ring_view_rst_n``) that releases at edge 34, four edges before the
+leaves. That leaves 0.86 ns at 857.1 ps for the crossing, whose
+constraint is one ``clk`` period. A first patch took the view from the end
+of the stretch (``held_n``, edge 36); it passed the bench's phase by 225 ps
+but failed 8 of the 40 phases, and its source also drove the stretch and
+the root.
+
+A request taken on the early view must still reach the ``clk`` side after
+its units have left reset. The node's synchronizer and its request register
+put at least two ``ring_clk`` periods (8 ns) between edge 34 and a request
+on the crossing, and the ``clk`` side's request synchronizer first samples
+the line at edge 40. When ``rst_n`` falls, the view falls at the first
+``clk`` edge and the units are in reset from the fourth, while the node
+reads the view low 4 ns later at the earliest. Both orders hold while the
+``clk`` period is under 1.33 ns (release 1.3's under 4 ns), and the grade
+is specified at 857.1 ps. If ``clk`` ran slower than 1.33 ns, a request
+taken in the last cycles of reset could stay unserved, and the node would
+answer busy until a ring reset. For the host the only change is that the
+window of error answers after a ``clk`` reset ends four ``clk`` cycles
+earlier, as it starts two cycles earlier when ``rst_n`` falls.
+
+An assertion in the ring port (``request_low_after_reset``) checks that the
+first sample of the request line after the port leaves reset reads low.
+The bench's cases never send a request into that window, so
+``make reset-flood`` floods the node with reads across the release at 40
+phases of ``ring_clk``, with and without a short ``rst_n`` pulse. With the
+patch all ten bench runs pass at each of the 13 periods we tried from 0.78
+to 1.2 ns, and at all 40 phases at 857.1 and 903.3 ps
+(``runs/grade_g56.rst``).
 
 Clock and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1263,10 +1316,14 @@ SLVT cells that have more than 40 ps to spare, which keeps each level under
 path class that the routed grade still misses after that. The spare latency
 stage outside the boundary loop (see Known risks) would serve the
 ``map_o`` wire, and a fifth adder stage the adaptation adder. Neither was
-needed. In the grade's layout (run F1) every class meets at SS, the tile
-by +24.6 ps, the top by +36.1 ps on the tiles' views and the flat lane by
-+20.7 ps, with 7.3% SLVT in the tile and 22.6% in the top
-(``runs/grade_g56.rst`` has each class before and after).
+needed. In the grade's first layout (run F1, release 1.3's RTL) every
+class met at SS, the tile by +24.6 ps, the top by +36.1 ps on the tiles'
+views and the flat lane by +20.7 ps, with 7.3% SLVT in the tile and 22.6%
+in the top. In its final layout (run M12, with the lane patch of `Ring
+side's view of the reset`_) the tile is F1's, and the top meets by
++11.8 ps and the flat lane by +6.1 ps, both on the adaptation adder, with
+30.1% SLVT in the top (``runs/grade_g56.rst`` has each class before and
+after).
 
 Floorplan, tile placement, the SRAM's place, pins and grid are release
 1.3's, made by the same scripts with the grade's settings in
@@ -1338,3 +1395,19 @@ Pass-through bus
    the lane at each end (estimate: 45 for the port buffer, 250 for about
    280 um and 35 setup, or 80, 250 and 45 on the way out), so the spread of
    clock arrival at the raw flops must stay small.
+
+Margins of the 56 GBd grade
+   In run M12 the grade's adaptation adder meets by 6.1 ps in flat timing
+   and by 11.8 ps on the tiles' views, and the top holds 30.1% SLVT cells
+   against the 32% allowed. A change of the top's netlist reruns its
+   synthesis, placement and repair, which moved that adder by 37 ps between
+   runs F1 and M12, so every build's flat timing and SLVT share are read
+   again (``make checks-g56``). The adaptation adder's fifth stage is the
+   RTL fallback.
+
+Reset order in the 56 GBd grade
+   The grade's ring side reads the ``clk`` domain out of reset four edges
+   before its units leave it. A ring request and the reset then keep their
+   order only while ``clk`` runs faster than 1.33 ns, so ring accesses
+   around a reset need ``clk`` at its rated period (`Ring side's view of the
+   reset`_).

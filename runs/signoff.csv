@@ -37,19 +37,19 @@ dfe_lane_g56,bench_cycles,12131
 dfe_lane_g56,bench_latency_cycles,10
 dfe_lane_g56,bench_raw_latency_cycles,2
 dfe_lane_g56,bench_symbols_per_cycle,48
-dfe_lane_g56,cell_area_um2,2915.5
+dfe_lane_g56,cell_area_um2,2839.73
 dfe_lane_g56,core_area_um2,63894.3
 dfe_lane_g56,die_area_um2,63894.3
 dfe_lane_g56,excepted_endpoints,3530
 dfe_lane_g56,exceptions,30
-dfe_lane_g56,hold_slack_ns,0.008067
+dfe_lane_g56,hold_slack_ns,0.00908
 dfe_lane_g56,max_delays_ns,14.8571
 dfe_lane_g56,period_ns,0.8571
 dfe_lane_g56,power_mw,116.337
-dfe_lane_g56,setup_slack_ns,0.036083
-dfe_lane_g56,synth_cells,9939
+dfe_lane_g56,setup_slack_ns,0.011839
+dfe_lane_g56,synth_cells,9471
 dfe_lane_g56,timed_endpoints,14776
-dfe_lane_g56,wire_length_um,488579
+dfe_lane_g56,wire_length_um,454638
 dfe_lane_metal,bench_cycles,12129
 dfe_lane_metal,bench_latency_cycles,10
 dfe_lane_metal,bench_raw_latency_cycles,2
