@@ -19,16 +19,15 @@ Speed grades
 The lane comes in two grades with the same function, footprint, pins, pin
 order and register map. The 56 GBd grade (``dfe_lane_g56`` on
 ``dfe_tile_g56``) drops in where release 1.3's lane stands, and ``ID``
-reads revision 0x03 in both, so software cannot tell them apart. Release
-1.3 is the signed-off grade; the 56 GBd grade is not signed off yet (three
-bench runs are open, see the README). What differs for the chip:
+reads revision 0x03 in both, so software cannot tell them apart. Both
+grades are signed off. What differs for the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - 53.125 GBd (release 1.3)
-     - 56 GBd grade (run F1)
+     - 56 GBd grade (run M12)
    * - ``clk``
      - 903.3 ps (1.107 GHz)
      - 857.1 ps (1.1667 GHz)
@@ -46,19 +45,26 @@ bench runs are open, see the README). What differs for the chip:
      - 2,000 ps
    * - ``clk`` insertion, views at 10 ps transition, SS
      - 352.7 to 436.1 ps
-     - 345.3 to 410.2 ps
+     - 273.4 to 362.1 ps
    * - ``clk`` insertion, FF
      - 195.0 to 246.5 ps
-     - 186.2 to 227.6 ps
+     - 169.1 to 216.2 ps
    * - ``ring_clk`` insertion, SS and FF
      - 152.5 to 160.9 ps, 87.1 to 93.1 ps
-     - 181.5 to 189.5 ps, 101.9 to 107.9 ps
+     - 97.9 to 112.3 ps, 58.3 to 68.4 ps
    * - Power at TT on the workload
      - 111.7 mW
-     - 116.3 mW
+     - 116 mW
    * - Static IR drop, VDD and VSS
      - 0.87%, 1.18%
      - 0.91%, 1.21%
+   * - Ring side sees the ``clk`` domain out of reset
+     - two ``ring_clk`` edges after edge 38
+     - two ``ring_clk`` edges after edge 34
+   * - ``clk`` period for which ring requests keep their order with the
+       reset
+     - under 4 ns
+     - under 1.33 ns
 
 The chip's constraints for a grade take its budgets and period, and its
 clock tree takes the insertion delay from that grade's views
@@ -453,6 +459,8 @@ domain leaves reset as follows.
      - Event
    * - 2
      - The synchronizer releases.
+   * - 34
+     - In the 56 GBd grade, the ring side's view of the reset releases.
    * - 36
      - The stretch ends.
    * - 37, 38
@@ -467,8 +475,12 @@ While the ``clk`` domain is in reset, ``eq_i`` and ``raw_i`` are ignored.
 ``rst_n`` falls, so ``clk`` must run for the outputs to clear. The ring
 node answers every request for this lane with an error response. A
 request that was crossing is aborted and gets its error response in a later
-empty slot, while flits for other lanes pass as usual. The ring side sees the lane out of reset two ``ring_clk`` edges after
-the tree's leaves rise. After the release the first ten outputs are 0, ``raw_o``
+empty slot, while flits for other lanes pass as usual. The ring side sees
+the lane out of reset two ``ring_clk`` edges after the tree's leaves rise,
+and in the 56 GBd grade two ``ring_clk`` edges after edge 34. The grade
+keeps its requests ordered with the reset only while ``clk`` runs faster
+than 1.33 ns (release 1.3 up to 4 ns), so ring accesses around a reset
+need ``clk`` at its rated period. After the release the first ten outputs are 0, ``raw_o``
 gives 0 until its two stages refill, and the histogram clears itself at
 E\ :sub:`0` to E\ :sub:`255`, answering accesses to its counters with busy
 meanwhile.

@@ -574,6 +574,20 @@ deck's count. The commit is the one whose files made the run.
      - tile 13,337, top 21,318
      - tile 60.2% (scan netlist and taps)
      - 07d3b44
+   * - M12
+     - all releases and the 56 GBd grade with its lane patch, ``make
+       signoff`` from a clean checkout of 0594b26, finished by hand
+     - eight sign-offs, own checks on five lane layouts, views, readback
+       and pin comparison of both grades (see below)
+     - grade: tile +24.6, lane +11.8, flat +6.1; releases 1.1 to 1.3 as
+       before
+     - 0
+     - grade: tile +5.7, lane +9.1, flat +8.1
+     - grade: tile 1, top 1
+     - 0
+     - grade: tile 13,337, top 21,481
+     - tile 60.2%
+     - 0594b26
 
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
@@ -582,6 +596,22 @@ of the makefile, since mended; :doc:`closure`): 11,827 cells where R7 has
 again, and R9 gives R7's figures. The overflow column from L6 on counts
 the edges over the router's adjusted capacity at the start of detailed
 routing.
+
+M12 began as one ``make signoff`` of 0594b26 from empty folders, on 8
+threads with the grade on 4 of its own. It signed off ``dfe_tile`` and
+``dfe_lane`` and passed release 1.1's own checks. Its first sign-off of
+``dfe_tile_g56`` failed on the grade's lane sources, which were not yet
+made (mended in 7d2a750). We then stopped it and finished it by hand in
+the same build: the grade's tile sign-off again, the grade's lane
+sign-off, its record renewed after a run that failed only ``record`` (see
+:doc:`grade_g56`) and the whole lane sign-off again, ``checks-g56``,
+releases 1.2 and 1.3 built with their own checks and the base-layer check,
+``make views views-readback views-pins`` for both grades, and then the
+sign-offs of releases 1.2 and 1.3 one at a time, as the table in the
+README gives them. The own checks of releases 1.1 to 1.3 gave their
+recorded figures, and the sign-offs their recorded figures to the record's
+six digits, so we take their layouts for those of R9, N1, E3, T3, U3 and
+X3; the earlier builds were not at hand for a byte comparison.
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
@@ -605,12 +635,15 @@ Records
   makes release 1.3 in metal on them (X1 to X3), and holds the closing
   ``make signoff`` runs of all three releases (M7, M8) and the proof of
   the count.
-- :doc:`grade_g56` lays out the 56 GBd grade (G1 to G4, F1) and compares
-  it with release 1.3.
+- :doc:`grade_g56` lays out the 56 GBd grade (G1 to G4, F1, M12), takes
+  its lane patch through the bench at every ``ring_clk`` phase, and
+  compares it with release 1.3.
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the
 flow's picture script of its level. ``spares_lane.png`` (X3) and
 ``spares_tile.png`` (T3) mark the spare cells (``make spare-pictures``),
-and ``grade_lane.png`` (F1) the grade's (``make GRADE=g56 grade-pictures``). ``lane_small.png`` is ``lane_final.png``
-scaled to 1,000 pixels wide (``convert -resize 1000x``) for the README.
+and ``grade_lane.png`` (M12) the grade's (``make GRADE=g56
+grade-pictures``, scaled to 2,000 pixels wide with ``convert -resize
+2000x``). ``lane_small.png`` is ``lane_final.png`` scaled to 1,000 pixels
+wide (``convert -resize 1000x``) for the README.
