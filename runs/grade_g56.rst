@@ -157,21 +157,28 @@ its ends. Placed as one set, they cover the region from 16 to 112 um.
 .. list-table::
    :header-rows: 1
 
-   * - Set (F1)
+   * - Set
      - Limit
-     - Largest distance to a spare of each kind
+     - Largest distance to a spare of each kind, F1
+     - The same, M12
    * - Every logic cell of the tile
      - 15 um
      - 13.6 to 15.0 um (``sdfh`` 15.0)
+     - 13.6 to 14.7 um (``buf`` 14.7)
    * - Every logic cell of the top
      - 60 um
      - 56.3 to 59.6 um (``xor2``, a port buffer)
+     - 55.9 to 57.8 um (``xor2``, a port buffer)
    * - Control unit, adaptation unit, histogram, ring node
      - 32 um
      - 17.9 to 19.3 um
+     - 14.8 to 20.0 um
 
 The margins are small in both levels (R14-6). The runs repeat exactly at a
 pinned thread count, and ``checks-g56`` measures the reach on every build.
+The tile's sign-off figures are the same in both runs, yet its reach
+figures differ, and the reach script has not changed since F1. We did not
+find why; the M12 column is what ``checks-g56`` measured in that build.
 
 Bench at 857.1 ps
 -----------------
