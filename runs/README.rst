@@ -607,11 +607,13 @@ sign-off, its record renewed after a run that failed only ``record`` (see
 :doc:`grade_g56`) and the whole lane sign-off again, ``checks-g56``,
 releases 1.2 and 1.3 built with their own checks and the base-layer check,
 ``make views views-readback views-pins`` for both grades, and then the
-sign-offs of releases 1.2 and 1.3 one at a time, as the table in the
-README gives them. The own checks of releases 1.1 to 1.3 gave their
-recorded figures, and the sign-offs their recorded figures to the record's
-six digits, so we take their layouts for those of R9, N1, E3, T3, U3 and
-X3; the earlier builds were not at hand for a byte comparison.
+sign-offs of ``dfe_lane_eco`` and ``dfe_tile_spare`` (both PASS).
+``dfe_lane_spare`` and ``dfe_lane_metal`` got no whole sign-off in M12 for
+lack of time. The own checks of releases 1.1 to 1.3 gave their recorded
+figures, and the four sign-offs of releases 1.1 to 1.3 their recorded
+figures to the record's six digits, so we take their layouts for those of
+R9, N1, E3, T3, U3 and X3; the earlier builds were not at hand for a byte
+comparison.
 
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of

@@ -453,7 +453,9 @@ full sign-off failed only ``record``, whose figures had moved from F1's
 (setup 36.1 to 11.8 ps, 9,939 to 9,471 synthesized cells, wire length
 488,579 to 454,638 um). We recorded the four checks that give them
 (``--record --only size,placement,routing,slack``) and ran the whole
-sign-off again::
+sign-off again. Power and the count of timed endpoints stayed at F1's in
+``runs/signoff.csv`` (116.3 mW and 14,776, against M12's 116.0 mW and
+14,780)::
 
    PASS  crossings    10 of 10 items passed, 125 s
    PASS  slack        39 of 39 items passed, 162 s
