@@ -318,7 +318,7 @@ the design answers it.
        one of bits 2 to 30 shows in no simulation, since no run reaches
        such a count; ``make prove-samples`` proves the count's next state
        and the registered term for every count by induction on the
-       histogram unit. The reviewer's own proof (registered against
+       histogram unit. The review's own proof (registered against
        combinational form) is not in the project.
      - Run ``saturate`` (fails with the term cut to bits 30:0);
        ``make prove-samples`` (refuses six mutants, two of them a term

@@ -609,7 +609,8 @@ releases 1.2 and 1.3 built with their own checks and the base-layer check,
 ``make views views-readback views-pins`` for both grades, and then the
 sign-offs of ``dfe_lane_eco`` and ``dfe_tile_spare`` (both PASS).
 ``dfe_lane_spare`` and ``dfe_lane_metal`` got no whole sign-off in M12 for
-lack of time. The own checks of releases 1.1 to 1.3 gave their recorded
+lack of time; their checks that read the configuration passed there
+(``--only design,structure,crossings,sdc,constrained,exceptions,clocks``). The own checks of releases 1.1 to 1.3 gave their recorded
 figures, and the four sign-offs of releases 1.1 to 1.3 their recorded
 figures to the record's six digits, so we take their layouts for those of
 R9, N1, E3, T3, U3 and X3; the earlier builds were not at hand for a byte

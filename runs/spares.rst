@@ -415,7 +415,7 @@ for the first four about 2^32 write slots. On release 1.2's RTL the proof fails 
 What was not run
 ----------------
 
-- The reviewer's formal proof that the registered term equals the
+- The review's formal proof that the registered term equals the
   combinational one was run in the review, not added to the project; the
   project's own proof (``make prove-samples``) holds the count and the
   registered term at every count instead. What a write slot is (a sample
