@@ -207,3 +207,37 @@ reset-flood: $(CHECK_LANE_RTL) tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_
 	$(call simulate,$(RESET_FLOOD)/rtl.f,dfe_lane_reset_flood_tb,$(RESET_FLOOD)/rtl.log,+period_ns=$(RESET_FLOOD_PERIOD))
 	@grep '^period' $(RESET_FLOOD)/rtl.log
 	@grep -q '^RESET FLOOD PASS' $(RESET_FLOOD)/rtl.log || { tail -5 $(RESET_FLOOD)/rtl.log; exit 1; }
+
+.PHONY: armed-edge ring-idle-reset
+
+# Ring accesses at the edge of a timed command
+# The bench arms adapt_start, hist_clear and switch in turn and places a
+# switch write, a CMD_TIME write, a STATUS read or a CMD read in every clk
+# cycle from E(C-9) to E(C+1).
+ARMED_EDGE := $(CHECKS)/armed_edge
+ARMED_EDGE_PERIOD ?= $(GRADE_PERIOD)
+
+armed-edge: $(CHECK_LANE_RTL) tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tests/armed_edge_tb.sv
+	@mkdir -p $(ARMED_EDGE)
+	@printf '%s\n' $(abspath $^) > $(ARMED_EDGE)/rtl.f
+	$(call simulate,$(ARMED_EDGE)/rtl.f,dfe_lane_armed_edge_tb,$(ARMED_EDGE)/rtl.log,+period_ns=$(ARMED_EDGE_PERIOD))
+	@grep '^period' $(ARMED_EDGE)/rtl.log
+	@grep -q '^ARMED EDGE PASS' $(ARMED_EDGE)/rtl.log || { tail -5 $(ARMED_EDGE)/rtl.log; exit 1; }
+
+# clk reset with the ring side idle
+# Two chained lanes leave the clk reset while ring_clk has not yet started
+# and the ring reset was given without a ring_clk edge, with the request
+# registers at either power-up value. The port's assertions stay on. The
+# simulator fails the run on a failed assertion but runs on to the end, so
+# the bench cannot tell, and the pass line is printed here once the run has
+# ended cleanly.
+RING_IDLE_RESET := $(CHECKS)/ring_idle_reset
+RING_IDLE_RESET_PERIOD ?= $(GRADE_PERIOD)
+
+ring-idle-reset: $(CHECK_LANE_RTL) tb/cells/ICGx2_ASAP7_75t_R.sv tb/models/fakeram7_256x32.sv tests/ring_idle_reset_tb.sv
+	@mkdir -p $(RING_IDLE_RESET)
+	@printf '%s\n' $(abspath $^) > $(RING_IDLE_RESET)/rtl.f
+	$(call simulate,$(RING_IDLE_RESET)/rtl.f,dfe_lane_ring_idle_reset_tb,$(RING_IDLE_RESET)/rtl.log,+period_ns=$(RING_IDLE_RESET_PERIOD))
+	@grep '^period' $(RING_IDLE_RESET)/rtl.log
+	@grep -q ', 0 failed checks in the bench$$' $(RING_IDLE_RESET)/rtl.log || { tail -5 $(RING_IDLE_RESET)/rtl.log; exit 1; }
+	@echo 'RING IDLE RESET PASS'
