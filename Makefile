@@ -18,12 +18,14 @@ GRADE ?=
 GRADES := g56
 ifeq ($(GRADE),)
 GRADE_TAG :=
+GRADE_PERIOD := 0.9033
 GRADE_SOURCE := .
 GRADE_SOURCE_READY :=
 TILE_SOURCE := .
 TILE_SOURCE_READY :=
 else ifneq ($(filter $(GRADE),$(GRADES)),)
 GRADE_TAG := _$(GRADE)
+GRADE_PERIOD := 0.8571
 GRADE_SOURCE := build/dfe_lane$(GRADE_TAG)/source
 GRADE_SOURCE_READY := $(BUILD)/dfe_lane$(GRADE_TAG)/source/applied
 TILE_SOURCE := build/dfe_lane_metal/source
@@ -201,6 +203,7 @@ endif
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
+include eco/release_1_5.mk
 include scripts/checks.mk
 include scripts/views.mk
 
@@ -264,6 +267,9 @@ ci-function:
 	$(MAKE) metal-source
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_metal.toml --only lock,design,bench --out $(SIGNOFF_CI)/metal_function
 	$(MAKE) prove-samples
+	$(MAKE) r15-source
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane_r15.toml --only lock,design,bench --out $(SIGNOFF_CI)/r15_function
+	$(MAKE) armed-edge CHECKS=$(SIGNOFF_CI)/checks_r15 CHECK_LANE_RTL='$(addprefix build/dfe_lane_r15/source/,$(LANE_RTL))'
 
 ci-layout:
 	$(MAKE) ci-tile equiv-tile check-tile abstract-tile
@@ -274,12 +280,16 @@ ci-early: ci-layout
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane.toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane_early
 	$(MAKE) GRADE=g56 ci-grade
 
-# The 56 GBd grade placed, its early sign-off at both levels, and ring reads
-# across its clk reset release
+# The 56 GBd grade's function checks, its early sign-off at both levels on
+# the placed levels, and its own RTL checks
 .PHONY: ci-grade
 ci-grade:
-	$(MAKE) metal-source $(G56_SOURCE)/applied
+	$(MAKE) metal-source $(G56_SOURCE)/applied $(G56R15_SOURCE)/applied
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile$(GRADE_TAG).toml --only lock,design,bench --out $(SIGNOFF_CI)/tile$(GRADE_TAG)_function
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane$(GRADE_TAG).toml --only lock,design,bench --out $(SIGNOFF_CI)/lane$(GRADE_TAG)_function
+	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane$(GRADE_TAG)_r15.toml --only lock,design,bench --out $(SIGNOFF_CI)/lane$(GRADE_TAG)_r15_function
 	$(MAKE) reset-flood CHECKS=$(SIGNOFF_CI)/checks$(GRADE_TAG) CHECK_LANE_RTL='$(LANE_RTL)'
+	$(MAKE) reset-flood armed-edge ring-idle-reset CHECKS=$(SIGNOFF_CI)/checks$(GRADE_TAG)_r15 CHECK_LANE_RTL='$(G56R15_CHECK_RTL)'
 	$(MAKE) ci-tile abstract-tile place-lane
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_tile$(GRADE_TAG).toml --early $(TILE_PLACED) --out $(SIGNOFF_CI)/tile$(GRADE_TAG)_early
 	signoff run -j $(SIGNOFF_JOBS) signoff/dfe_lane$(GRADE_TAG).toml --early $(LANE_PLACED) --out $(SIGNOFF_CI)/lane$(GRADE_TAG)_early
@@ -305,7 +315,7 @@ $(LANE_BUILD)/scan_chains.txt: $(LANE_PLACED)
 # threads of its own. Sign-off runs take a lock, so that only one runs at a
 # time (a lane's needs most of the memory). Once both are done, the grade's
 # lane LEF is compared pin by pin with release 1.3's.
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-53 signoff-g56 checks-g56
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.5 signoff-53 signoff-g56 checks-g56
 
 GRADE_THREADS := 4
 SIGNOFF_RUN = flock $(BUILD)/signoff.lock signoff run -j $(SIGNOFF_JOBS)
@@ -326,6 +336,7 @@ signoff-53:
 	$(MAKE) signoff-1.1 || status=1; \
 	$(MAKE) signoff-1.2 || status=1; \
 	$(MAKE) signoff-1.3 || status=1; \
+	$(MAKE) signoff-1.5 || status=1; \
 	exit $$status
 
 # The grade's tile and lane, their sign-off and every own check of its lane.
@@ -338,6 +349,9 @@ signoff-g56:
 	$(MAKE) GRADE=g56 final-lane || exit 1; \
 	$(SIGNOFF_RUN) signoff/dfe_lane_g56.toml || status=1; \
 	$(MAKE) -k checks-g56 || status=1; \
+	$(MAKE) GRADE=g56 final-g56-r15 synth-g56-r15 $(G56R15_SOURCE)/applied || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane_g56_r15.toml || status=1; \
+	$(MAKE) -k checks-g56-r15 || status=1; \
 	exit $$status
 
 checks-g56:
@@ -372,4 +386,11 @@ signoff-1.3:
 	$(MAKE) final-metal metal-source synth-metal || exit 1; \
 	$(SIGNOFF_RUN) signoff/dfe_lane_metal.toml || status=1; \
 	$(MAKE) -k checks-metal || status=1; \
+	exit $$status
+
+signoff-1.5:
+	status=0; \
+	$(MAKE) final-r15 r15-source synth-r15 || exit 1; \
+	$(SIGNOFF_RUN) signoff/dfe_lane_r15.toml || status=1; \
+	$(MAKE) -k checks-r15 || status=1; \
 	exit $$status

@@ -62,6 +62,8 @@ proc take_spare {kind near} {
         }
     }
     if {$best eq ""} { error "metal: no unused $kind spare is left" }
+    # Spares placed with the logic are held against the repair's changes.
+    $best setDoNotTouch 0
     lappend ::used [$best getName]
     metal_note [format "spare %s for %s, %.1f um from %s" [$best getName] $kind [ord::dbu_to_microns $best_distance] $near]
     return [$best getName]
@@ -71,6 +73,7 @@ proc take_spare {kind near} {
 proc join_input {spare pin net} {
     set iterm [metal_pin $spare $pin]
     metal_touch [$iterm getNet]
+    [$iterm getNet] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
     metal_touch $net
