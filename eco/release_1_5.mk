@@ -96,7 +96,7 @@ $(R15_GDS): $(R15_RESULTS)/6_final.odb
 $(R15_CHAINS): $(R15_RESULTS)/5_route.odb
 	cp $(R15_RESULTS)/scan_chains.txt $@
 
-$(R15_RESULTS)/6_final.spef $(R15_RESULTS)/6_final.v: $(R15_RESULTS)/6_final.odb ;
+$(R15_RESULTS)/6_final.spef: $(R15_RESULTS)/6_final.odb ;
 
 $(R15_BUILD)/final.png: $(R15_DEF) $(LANE_FLOW)/picture.tcl
 	LEFS='$(LEFS) $(SPARE_TILE_LEF) $(LANE_RAM_LEF)' DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE) $(LANE_FLOW)/picture.tcl > $(R15_BUILD)/final_picture.log 2>&1
