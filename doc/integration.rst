@@ -490,9 +490,10 @@ and ``ring_i`` is ignored. A ring reset of one lane therefore cuts the
 chain for every lane behind it, and flits passing through that lane are
 lost. A request that was crossing to ``clk`` is cancelled. A write that was
 already applied stays applied but is not answered. After the release the
-node answers busy until the ``clk`` side has confirmed that its handshake is
-idle (a few ring cycles). The datapath, adaptation and the histogram carry
-on through a ring reset.
+node ignores ``ring_i`` for two ``ring_clk`` edges, answers busy at the
+next two (8 ns) and takes requests from the fifth. :doc:`interface` gives
+the longest response times.
+The datapath, adaptation and the histogram carry on through a ring reset.
 
 Port budgets
 ------------

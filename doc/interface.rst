@@ -10,12 +10,15 @@ reached over a daisy-chained register ring on ``ring_clk``.
 
 This page gives what is seen at the ports and registers. The arithmetic is
 defined in the specification (:doc:`specification`) and, to the bit, by the
-reference model. For release 1.3 that is ``model/dfe_model.py`` with the
-release patches ``eco/release_1_2.patch`` and then ``eco/release_1_3.patch``
-applied, which the build does in ``build/dfe_lane_metal/source/``. Release
-1.2's model is the one with the first patch alone
+reference model. For releases 1.3 to 1.5 that is ``model/dfe_model.py``
+with the release patches ``eco/release_1_2.patch`` and then
+``eco/release_1_3.patch`` applied, which the build does in
+``build/dfe_lane_metal/source/`` (release 1.5 changes the RTL alone).
+Release 1.2's model is the one with the first patch alone
 (``build/dfe_lane_eco/source/``), and the file as committed in ``model/`` is
-release 1.1's.
+release 1.1's. This page describes release 1.5 at both grades. Releases 1.1
+to 1.4 clear ``armed`` one cycle before the command acts (`Timed
+commands`_).
 
 Ports
 -----
@@ -145,9 +148,17 @@ request that was crossing to ``clk``; a request whose ring reset falls
 before the first rising edge of ``clk`` after the ``ring_clk`` edge that took
 it is never executed.
 The ``clk`` side drops the request without a response. A write already
-applied stays applied. After a ring reset the node answers ``busy`` until
-the ``clk`` side has confirmed that its handshake is idle (a few ring
-cycles).
+applied stays applied.
+
+Behind its synchronizer the node still ignores ``ring_i`` at the first two
+rising edges of ``ring_clk`` at which ``ring_rst_n`` is high, and handles
+it from the third. Because its synchronizers of the acknowledge and of the
+``clk`` reset start at 1, it answers a request for this lane ``busy`` at the
+third and fourth edges, whatever the state of the ``clk`` side. From the
+fifth edge it takes requests, or answers ``error`` while the ``clk`` domain
+is in reset. At 250 MHz that makes 8 ns of ``busy`` answers at either
+grade, because the ``clk`` side drops its acknowledge within four ``clk``
+cycles of the ring reset.
 
 A ``clk`` reset alone, while a ring request is crossing, aborts that request.
 The node sends an error response for it in a later empty slot. After the
@@ -203,8 +214,9 @@ Flit format
      - Register address. A response carries its request's address.
    * - 31:0
      - data
-     - Write data, or read data in an ok response. A refused response
-       carries 1 for ``busy`` and 2 for ``error``.
+     - Write data in a write request. An ok response carries the read
+       data of a read, or the write data of a write as the request sent
+       it. A refused response carries 1 for ``busy`` and 2 for ``error``.
 
 The host sends requests into the first lane's ``ring_i``. Every node
 registers its output, so a flit takes one ``ring_clk`` cycle through each
@@ -228,10 +240,11 @@ In each ``ring_clk`` cycle the node looks at the flit on ``ring_i``:
      - idle
      - empty slot; the request is taken
    * - request, hop = 0
-     - busy, or after a ring reset until the handshake is idle
+     - busy, or just after a ring reset (`Reset and the first word`_)
      - refused response, data 1 (``busy``), in the same slot
    * - request, hop = 0
-     - ``clk`` domain in reset (this row wins over busy)
+     - ``clk`` domain in reset (this row wins over busy, except just after
+       a ring reset)
      - refused response, data 2 (``error``), in the same slot
    * - response
      - any
@@ -252,6 +265,48 @@ Requests cross to ``clk`` by a four-phase handshake: the ring side holds
 kind, address and data, raises a request line, and waits for the
 acknowledge; the ``clk`` side executes the access, holds the response and
 raises the acknowledge. Both lines pass two-flop synchronizers.
+
+Response times
+~~~~~~~~~~~~~~
+
+A host can set its time-outs from the longest times below. They hold at
+the rated clocks, ``ring_clk`` at 250 MHz and ``clk`` at 903.3 ps in the
+53 GBd grade or 857.1 ps in the 56 GBd grade. A response is counted from
+the ``ring_clk`` edge that takes the request to the edge that puts the
+response on ``ring_o``, with that slot empty. The ``busy`` time is counted
+from the edge that puts the response on ``ring_o``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - 53 GBd grade
+     - 56 GBd grade
+   * - Response to a counter access (0x200 to 0x2FF)
+     - 7 cycles (28 ns)
+     - 7 cycles (28 ns)
+   * - Response to an accepted coefficient write
+     - 6 cycles (24 ns)
+     - 6 cycles (24 ns)
+   * - Response to any other access
+     - 5 cycles (20 ns)
+     - 5 cycles (20 ns)
+   * - ``busy`` answers after a response
+     - 2 cycles (8 ns)
+     - 2 cycles (8 ns)
+
+The ``clk`` side's synchronizer shows a taken request within two ``clk``
+cycles. The request is captured at the next edge, and the acknowledge rises
+one edge later, two for an accepted coefficient write and up to seven for a
+counter, which waits for its ring slot and then for the SRAM. That is at
+most 4, 5 or 10 ``clk`` cycles after the take (3.6, 4.5 or 9.0 ns at
+903.3 ps and 3.4, 4.3 or 8.6 ns at 857.1 ps). The node's synchronizer
+catches the acknowledge at the first ``ring_clk`` edge after it rises, or
+at the second when it rises close to that edge, and the response goes out
+three edges later. The request line falls one edge before the response can
+go out, the ``clk`` side drops the acknowledge within three ``clk`` cycles,
+and the node catches that in the same way, so it takes a new request at the
+latest at the third edge after its response.
 
 Registers
 ~~~~~~~~~
@@ -274,16 +329,17 @@ address return ``error``.
      - ``ID``
      - R
      - ``0x4446_0000 | N_TAIL << 8 | 0x03``. Bits 7:0 are the revision:
-       0x03 for release 1.3, 0x02 for release 1.2, 0x01 for release 1.1.
+       0x03 for releases 1.3 to 1.5, 0x02 for release 1.2, 0x01 for release 1.1.
    * - 0x001
      - ``STATUS``
      - R
      - Bit 0 ``sel``: set given to the next word taken (0 = A, 1 = B).
        Bit 1 ``draining``: a switch is armed or the old set is still in the
-       pipeline. Bit 2 ``armed``: a timed command is waiting. Bit 3
-       ``late``: a command was armed for a cycle already past (sticky,
-       cleared by reset). Bit 4 ``adapting``. Bit 5 ``sweeping``. Bit 6
-       ``lane_on``.
+       pipeline. Bit 2 ``armed``: a timed command has not yet acted. Bit 3
+       ``late``: a command was armed late (sticky, cleared by reset). Bit 4
+       ``adapting``. Bit 5 ``sweeping``. Bit 6 ``lane_on``: a word is taken
+       at the next edge. `Timed commands`_ gives the edges at which the bits
+       change around a command.
    * - 0x002
      - ``CYCLE``
      - R
@@ -296,16 +352,20 @@ address return ``error``.
    * - 0x004
      - ``CMD_TIME``
      - RW
-     - Cycle at which the armed command acts. Refused while a command is
-       armed.
+     - Cycle C at which the armed command acts, 32 bits. All 32 bits are
+       compared with the cycle count, without wrap-around. A C that
+       ``CYCLE`` reaches only after it wraps therefore makes the command
+       late. Refused while ``armed`` reads 1.
    * - 0x005
      - ``CMD``
      - RW
-     - Writing a nonzero value arms it as the timed command; it reads back
-       while armed and as 0 otherwise. Bit 0 ``switch``, bit 1
-       ``hist_clear``, bit 2 ``adapt_start``, bit 3 ``lane_off``, bit 4
-       ``lane_on``. Exactly one bit must be set. Refused while another
-       command is armed, and for the reasons under `Timed commands`_.
+     - A write arms the command whose bit is set in bits 4:0 (bit 0
+       ``switch``, bit 1 ``hist_clear``, bit 2 ``adapt_start``, bit 3
+       ``lane_off``, bit 4 ``lane_on``). A value whose bits 4:0 do not hold
+       exactly one set bit, 0 included, is refused with ``error``, and bits
+       31:5 are ignored. Refused also while ``armed`` reads 1, and for the
+       reasons under `Timed commands`_. Reads return the command while
+       ``armed`` reads 1 and 0 otherwise.
    * - 0x006
      - ``SAMPLE``
      - RW
@@ -327,7 +387,8 @@ address return ``error``.
    * - 0x009
      - ``ADAPT_ROUNDS``
      - R
-     - Rounds completed since the last ``adapt_start``.
+     - Rounds completed since the last ``adapt_start``, 32 bits. With no
+       round limit it counts on past 255, and it wraps at 2^32.
    * - 0x00A
      - ``ADAPT_STOP``
      - W
@@ -390,10 +451,21 @@ Timed commands
 
 A command acts at the edge E\ :sub:`C`, where C is ``CMD_TIME``. The
 ``clk`` side needs three edges of lead: if the arming write executes at
-E\ :sub:`k` and C is below k + 2, the command is late, sets ``late`` and
-acts at E\ :sub:`k+2`. Since k depends on when the write crosses, a host
-that needs a known edge arms the command well ahead of it. Only one command
-can be armed.
+E\ :sub:`k` and C is below k + 2, the command is late and acts at
+E\ :sub:`k+2` instead, and ``late`` reads 1 from the cycle after
+E\ :sub:`k+1`. Since k depends on when the write crosses, a host that needs
+a known edge arms the command well ahead of it. Only one command can be
+armed.
+
+For a command that acts at E\ :sub:`C` (E\ :sub:`k+2` when late),
+``STATUS`` and ``CMD`` read as follows:
+
+- ``armed`` reads 1, and ``CMD`` reads back the command, from the cycle
+  after E\ :sub:`k` up to and including the cycle after E\ :sub:`C-1`.
+- ``sel`` and ``lane_on`` read their new values from the cycle after
+  E\ :sub:`C-1`, because both describe the word at the next edge.
+- ``adapting`` (``adapt_start``) and ``sweeping`` (``hist_clear``) read 1
+  from the cycle after E\ :sub:`C`.
 
 ``switch``
    The word taken at E\ :sub:`C`, or the first word taken after it while
@@ -441,8 +513,11 @@ the first word of round r + 1 and all later words carry that set. The set
 written last is then active; the old one drains over ten words as for a
 switch.
 
-When R is not 0, adaptation ends where round R would begin, after the
-flip of a commit in round R - 1.
+When R is not 0, adaptation ends with round R - 1. ``adapting`` reads 0
+from the cycle after the edge that takes that round's last word, which is
+also the edge at which a commit of that round flips. This does not wait
+for a further word to be taken, and holds also when the lane is turned off
+right after that word.
 
 ``ADAPT_STOP`` ends adaptation at once and drops the round in progress,
 with no update and no commit, and the integrators keep their values. The
@@ -450,10 +525,12 @@ exception is a stop that arrives after the round's window has ended. The
 top updates the integrators one by one in the round's overhead words and
 then writes the commit into the tiles, so a stop there can leave some
 integrators updated, and a commit whose write has begun still completes and
-flips at the round's end. Until that flip and its drain are over the sets
-count as draining (``STATUS`` bit 1), so coefficient writes, ``switch`` and
-``adapt_start`` are refused. The host should stop adaptation only within a
-window, or read ``ADAPT_ROUNDS``, the integrators and the sets afterwards.
+flips at the round's end. Until that flip the sets count as draining
+(``STATUS`` bit 1), and coefficient writes, ``switch`` and ``adapt_start``
+are refused, as are writes of ``ADAPT_WINDOW`` and ``ADAPT_COMMIT``. The
+drain that the flip starts then follows the rules of a switch's drain. The
+host should stop adaptation only within a window, or read ``ADAPT_ROUNDS``,
+the integrators and the sets afterwards.
 
 Histogram
 ~~~~~~~~~
@@ -511,17 +588,26 @@ edges. One runs after reset, at E\ :sub:`0` to E\ :sub:`255`, and one for
 each ``hist_clear`` command, at E\ :sub:`C` to E\ :sub:`C+255`. Samples
 taken before a sweep starts are erased by it. ``HIST_SAMPLES`` returns to
 0 at the start of every sweep, and otherwise counts every entered sample up
-to 2^32 - 1, where it holds until the next sweep, like the bins. A read of
-``HIST_SAMPLES`` returns the count as it stands in the cycle in which the
-register block answers the access, with every sample entered at an earlier
-edge, and does not wait for a histogram slot. Releases 1.2 and 1.1 count
-modulo 2^32.
+to 2^32 - 1, where it holds until the next sweep, like the bins.
 
 Updates follow a four-cycle slot plan: read, increment, write, and one
-slot for ring access. A ring read returns the counter as of its slot,
-so it includes every update whose write slot came before. A ring write
-lands in the ring slot, and the next update of that counter increments
-the written value.
+slot for ring access. A sample's counter is read in the first read slot
+from the second edge after the sample is taken, and written back two edges
+later. The write slot therefore comes 4 to 7 edges after the sample is
+taken, depending on where that edge falls in the plan. A ring read returns
+the counter as of its slot, so it includes every update whose write slot
+came before. A ring write lands in the ring slot, and the next update of
+that counter increments the written value.
+
+``HIST_SAMPLES`` rises in the sample's write slot, together with its bin,
+at most seven edges after the sample is taken. A read of ``HIST_SAMPLES``
+does not wait for a histogram slot. It returns the count as it stands in
+the cycle in which the register block answers the access, which includes
+every sample whose write slot came before that cycle. For example, at
+k = 0 with the lane on since reset, the first sample that the reset sweep
+leaves is that of word 248. The 51st sample, of word 448, enters R10 at
+E\ :sub:`457` and its write slot is E\ :sub:`462`, so a read answered in
+the cycle after E\ :sub:`460` returns 50.
 
 Scan
 ----
