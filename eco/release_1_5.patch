@@ -1,6 +1,6 @@
 diff -ru a/rtl/dfe_registers.sv b/rtl/dfe_registers.sv
---- a/rtl/dfe_registers.sv	2026-12-21 23:56:44.812669093 +0000
-+++ b/rtl/dfe_registers.sv	2026-12-21 23:56:45.019752098 +0000
+--- a/rtl/dfe_registers.sv	2026-12-22 01:53:50.257949531 +0000
++++ b/rtl/dfe_registers.sv	2026-12-22 01:53:50.407160643 +0000
 @@ -90,6 +90,8 @@
    logic [31:0] command_time;
    logic [4:0]  command;
@@ -42,19 +42,16 @@ diff -ru a/rtl/dfe_registers.sv b/rtl/dfe_registers.sv
        ADDRESS_SAMPLE:       read_value = {26'd0, sample_index};
        ADDRESS_ADAPT_WINDOW: read_value = {20'd0, adapt_window};
        ADDRESS_ADAPT_COMMIT: read_value = {8'd0, adapt_limit, 8'd0, adapt_every};
-@@ -256,6 +258,19 @@
+@@ -256,6 +258,16 @@
      end
    end
  
 +  // A command leaves armed at E(C-1) but acts only at E(C), so it still
 +  // counts as waiting in the cycle between: STATUS, the CMD readback and
-+  // the CMD and CMD_TIME write checks read it through armed_before.
++  // the CMD and CMD_TIME write checks read it through armed_before. It
++  // needs no reset of its own, as armed is 0 from the first edge in reset.
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      armed_before <= 1'b0;
-+    end else begin
-+      armed_before <= armed;
-+    end
++    armed_before <= armed;
 +  end
 +
 +  assign waiting = armed || armed_before;

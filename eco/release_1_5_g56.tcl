@@ -3,19 +3,14 @@
 # Gate and net names are those of the grade's routed database.
 
 # armed_before
-# _02623_ is the armed flop's QN and _02619_ the QN of the register block's
-# reset flop, so their NOR is armed with the reset applied. The spare flop
-# holds it for one cycle on the armed flop's clock leaf.
+# The spare flop holds armed for one cycle on the armed flop's clock leaf.
+# _14276_ inverts the flop's QN (_02623_), so its output _07541_ is armed,
+# and has lost its read-multiplexer load to waiting below.
 set armed_flop {u_control.u_registers.armed$_DFFE_PP_}
 set armed_n [net_of $armed_flop QN]
 
-set next_gate [take_spare nor2 $armed_flop]
-join_input $next_gate A $armed_n
-join_input $next_gate B [net_of {u_control.local_rst_n$_DFF_P_} QN]
-set armed_next [drive $next_gate Y eco15_armed_next]
-
 set before_flop [take_spare sdfh $armed_flop]
-join_input $before_flop D $armed_next
+join_input $before_flop D [net_of _14276_ Y]
 join_input $before_flop CLK [net_of $armed_flop CLK]
 join_input $before_flop SE [net_of $armed_flop SE]
 set before_n [drive $before_flop QN eco15_armed_before_n]
