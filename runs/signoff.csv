@@ -50,6 +50,23 @@ dfe_lane_g56,setup_slack_ns,0.011839
 dfe_lane_g56,synth_cells,9471
 dfe_lane_g56,timed_endpoints,14776
 dfe_lane_g56,wire_length_um,454638
+dfe_lane_g56_r15,bench_cycles,12131
+dfe_lane_g56_r15,bench_latency_cycles,10
+dfe_lane_g56_r15,bench_raw_latency_cycles,2
+dfe_lane_g56_r15,bench_symbols_per_cycle,48
+dfe_lane_g56_r15,cell_area_um2,2839.73
+dfe_lane_g56_r15,core_area_um2,63894.3
+dfe_lane_g56_r15,die_area_um2,63894.3
+dfe_lane_g56_r15,excepted_endpoints,3530
+dfe_lane_g56_r15,exceptions,30
+dfe_lane_g56_r15,hold_slack_ns,0.00914
+dfe_lane_g56_r15,max_delays_ns,14.8571
+dfe_lane_g56_r15,period_ns,0.8571
+dfe_lane_g56_r15,power_mw,116.004
+dfe_lane_g56_r15,setup_slack_ns,0.011832
+dfe_lane_g56_r15,synth_cells,9467
+dfe_lane_g56_r15,timed_endpoints,14784
+dfe_lane_g56_r15,wire_length_um,454733
 dfe_lane_metal,bench_cycles,12129
 dfe_lane_metal,bench_latency_cycles,10
 dfe_lane_metal,bench_raw_latency_cycles,2
