@@ -3,24 +3,25 @@
 .PHONY: views views-readback views-pins
 
 VIEWS := $(BUILD)/views
-VIEW_GRADES := 1.3 g56
+VIEW_GRADES := 1.5 g56
 VIEW_CELLS := dfe_tile dfe_lane
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
 # Grades
-# Release 1.3 is the lane from the metal-only ECO's database and the tile
-# with its spare cells. The 56 GBd grade comes from its own builds, laid out
-# as release 1.3's, and its own constraints. Its views go beside 1.3's.
-1.3_VIEWS = $(VIEWS)
-1.3_dfe_tile_BUILD = $(SPARE_TILE_BUILD)
-1.3_dfe_lane_BUILD = $(METAL_BUILD)
-1.3_dfe_tile_SDC = constraints/dfe_tile
-1.3_dfe_lane_SDC = constraints/dfe_lane
+# Release 1.5 is the lane from its metal-only ECO's database and the tile
+# with its spare cells. The 56 GBd grade is the lane from its own release
+# 1.5 ECO and its own tile, laid out as release 1.3's, with its own
+# constraints. Its views go beside the first grade's.
+1.5_VIEWS = $(VIEWS)
+1.5_dfe_tile_BUILD = $(SPARE_TILE_BUILD)
+1.5_dfe_lane_BUILD = $(R15_BUILD)
+1.5_dfe_tile_SDC = constraints/dfe_tile
+1.5_dfe_lane_SDC = constraints/dfe_lane
 
 g56_VIEWS = $(VIEWS)/g56
 g56_dfe_tile_BUILD = $(BUILD)/dfe_tile_g56
-g56_dfe_lane_BUILD = $(BUILD)/dfe_lane_g56
+g56_dfe_lane_BUILD = $(BUILD)/dfe_lane_g56_r15
 g56_dfe_tile_SDC = constraints/dfe_tile_g56
 g56_dfe_lane_SDC = constraints/dfe_lane_g56
 
@@ -215,13 +216,13 @@ $(ROUTER_RUN) scripts/views_readback.tcl > $(readback_file).log 2>&1 || echo "ex
 endef
 
 # Pin equality
-# A user drops the 56 GBd lane in place of release 1.3's, so its LEF must
-# have the same size and the same pins, in order, with the same shapes.
+# A user drops the 56 GBd lane in place of the first grade's, so its LEF
+# must have the same size and the same pins, in order, with the same shapes.
 PIN_GRADES := g56
 pin_compare = $(or $(PYTHON_EXE),python3) scripts/pin_compare.py \
-              $(call view_dir,1.3,dfe_lane)/dfe_lane.lef $(call view_dir,$(1),dfe_lane)/dfe_lane.lef
+              $(call view_dir,1.5,dfe_lane)/dfe_lane.lef $(call view_dir,$(1),dfe_lane)/dfe_lane.lef
 
-views-pins: $(foreach grade,1.3 $(PIN_GRADES),$(call view_dir,$(grade),dfe_lane)/dfe_lane.lef)
+views-pins: $(foreach grade,1.5 $(PIN_GRADES),$(call view_dir,$(grade),dfe_lane)/dfe_lane.lef)
 	$(foreach grade,$(PIN_GRADES),$(call pin_compare,$(grade)) &&) true
 
 # Every session of a grade, its table and its pin comparison

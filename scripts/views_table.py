@@ -345,6 +345,13 @@ def main():
                         verdict = "MISSING " + ",".join(absent)
                     if verdict != "ok":
                         problems.append(f"{cell} {mode} {corner} {key[0]} {key[3]}: {verdict}")
+                    # A chip that times the block by its view gets no common
+                    # clock path credit, so the budget must hold there too.
+                    if values["view"] is not None and values["view"] < 0:
+                        verdict += ", budget"
+                        problems.append(f"{cell} {mode} {corner} {key[0]} {key[3]}: budget missed against the view "
+                                        f"by {-values['view']:.1f} ps (sign-off "
+                                        f"{'none' if values['signoff'] is None else format(values['signoff'], '+.1f')} ps)")
                     cells = [f"{values[role]:8.1f}" if values[role] is not None else f"{'none':>8}" for role in ROLES]
                     shown = "" if difference is None else f"{difference:8.1f}"
                     print(f"{cell:9} {mode:5} {corner:6} {key[0]:16} {key[3]:5} {cells[0]} {cells[1]:>9} {cells[2]} "
