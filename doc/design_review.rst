@@ -7,8 +7,9 @@ it (S), and in the reviews of release 1.2's change (R12) and of release
 R13-8 from the review of the registered all-ones term that release 1.3
 took after its first metal-only run), and in the review of the 56 GBd
 grade's plan before its final layout (R14, with R14-16 to R14-22 from the
-review of the grade's lane patch), each with the case that fails and how
-the design answers it.
+review of the grade's lane patch), and faults found in the delivered
+releases 1.3 and 1.4 (R15, answered by release 1.5), each with the case
+that fails and how the design answers it.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,10 @@ the design answers it.
        register 4 ps after the mean arrival, so no early branch is needed
        (``runs/lane_signoff.rst``). In run L8 the lane's setup slack at SS
        is +23.6 ps with every port path included, and skew across the
-       hierarchy is 71.2 ps at SS (``runs/closure.rst``)
+       hierarchy is 71.2 ps at SS (``runs/closure.rst``). These figures
+       carry sign-off's common-path credit, which a chip timing the lane by
+       its views does not get; against the views ``raw_o`` misses its
+       budget (R15-3)
    * - R12-1
      - After reset the sweep runs E\ :sub:`0` to E\ :sub:`255` at k = 0, and
        k = 10 is written at E\ :sub:`250`. Word 248 was taken under k = 0
@@ -504,3 +508,45 @@ the design answers it.
      - note
      - Named ``ring_view_rst_n``.
      - None needed
+   * - R15-1
+     - With ``adapt_start`` armed for C, a ``switch`` write that the
+       ``clk`` side executes in the cycle after E\ :sub:`C-1` is answered
+       ok and flips the selector at E\ :sub:`C+1` while adaptation runs.
+       In that cycle ``STATUS`` shows no command armed, ``CMD`` reads 0 and
+       a ``CMD_TIME`` write is accepted. Every release and both grades.
+     - serious
+     - Release 1.5: the register ``armed_before`` keeps the command counted
+       as armed until it acts, in ``STATUS``, the ``CMD`` readback and the
+       ``CMD`` and ``CMD_TIME`` write checks. Made in metal on both
+       delivered lanes. Releases 1.1 to 1.4 keep the fault.
+     - ``make armed-edge`` (12 checks fail on releases 1.3 and 1.4, none on
+       1.5, N_TAIL 11 and 19); sign-off of ``dfe_lane_r15`` and
+       ``dfe_lane_g56_r15`` with two planted faults
+   * - R15-2
+     - In the 56 GBd grade, with ``ring_clk`` not yet running and the ring
+       reset given without a ``ring_clk`` edge, the node's request register
+       keeps its power-up value. At 1 the assertion
+       ``request_low_after_reset`` fails when the port leaves reset.
+     - minor
+     - Release 1.5 of the grade: the assertion waits for ``ring_ready``.
+       The netlist is unchanged by this.
+     - ``make ring-idle-reset`` (fails on release 1.4, passes on 1.5);
+       a planted fault in the sign-off of ``dfe_lane_g56_r15``
+   * - R15-3
+     - ``raw_o`` meets its budget in sign-off only with the credit of the
+       clock path that the ``raw_o`` registers share with the lane's
+       reference register. The engine's capture register is outside the
+       lane and gets no such credit, so against the lane's views ``raw_o``
+       misses the 495 ps budget (470 ps in the grade) at SS.
+     - serious
+     - None in this release. Listed in ``signoff/pending``, and the
+       integration notes give the chip the figure against the views. An
+       early clock branch for the second raw stage (S-4) would answer it.
+     - ``make views-readback`` fails on a negative slack against a view
+   * - R15-4
+     - CI ran no function check of the 56 GBd grade, whose lane is the only
+       one with a patch of its own and the only bench run at 857.1 ps.
+     - minor
+     - CI runs the sign-off command's function checks of ``dfe_tile_g56``,
+       ``dfe_lane_g56`` and ``dfe_lane_g56_r15``.
+     - ``make ci``

@@ -17,10 +17,11 @@ Speed grades
 ------------
 
 The lane comes in two grades with the same function, footprint, pins, pin
-order and register map. The 56 GBd grade (``dfe_lane_g56`` on
-``dfe_tile_g56``) drops in where release 1.3's lane stands, and ``ID``
-reads revision 0x03 in both, so software cannot tell them apart. Both
-grades are signed off. What differs for the chip:
+order and register map. The 56 GBd grade (``dfe_lane_g56_r15`` on
+``dfe_tile_g56``) drops in where the 53.125 GBd lane (``dfe_lane_r15`` on
+``dfe_tile_spare``) stands, and ``ID`` reads revision 0x03 in both, so
+software cannot tell them apart. Both are release 1.5 and are signed off.
+What differs for the chip:
 
 .. list-table::
    :header-rows: 1
@@ -86,18 +87,19 @@ on the placed tile that CI uses (``TILE_VIEW_STAGE`` other than ``final``).
    * - Grade
      - Views
      - Built from
-   * - 1.3
+   * - 1.5
      - ``build/views/dfe_lane``, ``build/views/dfe_tile``
-     - Release 1.3: the metal-only ECO's lane (``build/dfe_lane_metal``)
-       and the tile with its spare cells (``build/dfe_tile_spare``), with
-       ``constraints/dfe_lane.*.sdc`` and ``constraints/dfe_tile.*.sdc``
+     - Release 1.5 at 53.125 GBd: its metal-only ECO's lane
+       (``build/dfe_lane_r15``) and the tile with its spare cells
+       (``build/dfe_tile_spare``), with ``constraints/dfe_lane.*.sdc`` and
+       ``constraints/dfe_tile.*.sdc``
    * - g56
      - ``build/views/g56/dfe_lane``, ``build/views/g56/dfe_tile``
-     - The 56 GBd grade: ``build/dfe_lane_g56`` and ``build/dfe_tile_g56``,
-       with ``constraints/dfe_lane_g56.*.sdc`` and
+     - Release 1.5 of the 56 GBd grade: ``build/dfe_lane_g56_r15`` and
+       ``build/dfe_tile_g56``, with ``constraints/dfe_lane_g56.*.sdc`` and
        ``constraints/dfe_tile_g56.*.sdc``
 
-``make views-1.3`` and ``make views-g56`` build one grade alone. Both grades
+``make views-1.5`` and ``make views-g56`` build one grade alone. Both grades
 come from one set of rules in ``scripts/views.mk``, and the folders of a
 grade are make variables (``g56_dfe_tile_BUILD``, ``g56_dfe_lane_BUILD``,
 ``g56_dfe_tile_SDC``, ``g56_dfe_lane_SDC`` and ``VIEWS``), which can be set
@@ -180,7 +182,7 @@ Readback
 
 ``make views-readback`` loads the views as a chip flow would and times the
 ports against the routed databases, in both modes at SS, TT and FF, for
-both grades (``make views-readback-1.3`` and ``views-readback-g56`` read
+both grades (``make views-readback-1.5`` and ``views-readback-g56`` read
 back one). It takes the views as they stand and builds none. For each
 level, mode and corner it runs four sessions and reports the worst setup
 and hold slack of each port group. The table goes to
@@ -288,9 +290,9 @@ tolerance of 5 ps keeps the two apart and stays below the 8 ps hold
 uncertainty. A tile layout inside the lane's GDS that differs from the
 tile's own GDS is reported as a warning only.
 
-The 56 GBd lane is meant to drop in where release 1.3's lane stands, so
+The 56 GBd lane is meant to drop in where the 53.125 GBd lane stands, so
 the readback of g56 also runs ``make views-pins``. It compares the g56
-lane's LEF with release 1.3's (``scripts/pin_compare.py``): macro name,
+lane's LEF with that of grade 1.5 (``scripts/pin_compare.py``): macro name,
 size, pin names and order, and each pin's direction, use, layers and
 rectangles must be equal, and it fails on the first difference.
 
@@ -304,8 +306,11 @@ tie-high cell; see the specification). Each tile holds 16 clusters and the
 top 28. Every spare is named ``spare_cNN_KIND``. An unused spare has its
 inputs on its cluster's tie-low net ``spare_cNN_tie0`` and its output open,
 and its flop is on no scan chain. Release 1.3's change uses eight spares of
-the top's clusters c01 and c04 (``eco/release_1_3.tcl``), so 384 top spares
-and all 224 of each tile remain. The views and netlists hold the spares as
+the top's clusters c01 and c04 (``eco/release_1_3.tcl``), and release 1.5's
+four more of clusters c01 and c02 (``eco/release_1_5.tcl``), so 380 top
+spares and all 224 of each tile remain. In the 56 GBd grade, whose spares
+stand among the logic, release 1.5 uses five spares of the top's cluster
+c06 (``eco/release_1_5_g56.tcl``). The views and netlists hold the spares as
 cells, and timing sees the unused flops as unclocked registers with a tied
 clock pin.
 
@@ -389,12 +394,15 @@ In scan shift ``scan_en`` is 1 and both clocks run at 100 MHz, and in
 functional operation ``scan_en`` must be held at 0. The 16 chains are
 stitched after placement, so their lengths belong to the final layouts
 (runs R9 and L8 for release 1.1, and the chain files that the ECO stages
-write for releases 1.2 and 1.3). During shift the SRAM's enable is held
-off, so its contents are not tested by the chains. Release 1.2's four
+write for releases 1.2, 1.3 and 1.5). During shift the SRAM's enable is
+held off, so its contents are not tested by the chains. Release 1.2's four
 ``HIST_INTERVAL`` flops join chain 13, just before the flops whose clock
-leaf they share, and so does release 1.3's ``samples_full`` flop, a spare.
-The other spare flops (16 in each tile, 27 in the top in release 1.3) are
-on no chain; their clock, scan enable, scan input and data are tied low.
+leaf they share, and so do release 1.3's ``samples_full`` flop and release
+1.5's ``armed_before`` flop, both spares. In the 56 GBd grade,
+``armed_before`` joins chain 14 (845 flops; the grade's top chains are 844,
+844, 845 and 128). The other spare flops (16 in each tile, 26 in the 53.125 GBd top
+in release 1.5) are on no chain; their clock, scan enable, scan input and
+data are tied low.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +411,10 @@ on no chain; their clock, scan enable, scan input and data are tied low.
      - Flops, release 1.1
      - Flops, release 1.2
      - Flops, release 1.3
+     - Flops, release 1.5
      - Clock
    * - 0 to 11, one through each tile
+     - 2,035 each
      - 2,035 each
      - 2,035 each
      - 2,035 each
@@ -413,13 +423,16 @@ on no chain; their clock, scan enable, scan input and data are tied low.
      - 842 each
      - 842 each
      - 842 each
+     - 842 each
      - ``clk``
    * - 13, the top
      - 842
      - 846
      - 847
+     - 848
      - ``clk``
    * - 15, the ring node and its synchronizers
+     - 128
      - 128
      - 128
      - 128

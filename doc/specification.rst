@@ -596,7 +596,12 @@ A switch goes as follows:
    edges after the coefficient.
 #. The host arms ``switch`` for cycle C. The command is compared two cycles
    ahead, so the selector flips at E\ :sub:`C-1` and the word taken at
-   E\ :sub:`C` is the first to carry the new set.
+   E\ :sub:`C` is the first to carry the new set. The ``armed`` register
+   clears at E\ :sub:`C-1` as well, and a register of one cycle
+   (``armed_before``) keeps the command counted as armed until it acts at
+   E\ :sub:`C`, so ``STATUS``, the ``CMD`` readback and the checks of
+   ``CMD`` and ``CMD_TIME`` writes see it armed in the cycle between. The
+   same holds for every timed command.
 #. The old set drains. The drain counter is loaded with 10 at the flip and
    counts down once per taken word, so the old set is free again once ten
    words carrying the new set have been taken.
@@ -1146,7 +1151,12 @@ window of error answers after a ``clk`` reset ends four ``clk`` cycles
 earlier, as it starts two cycles earlier when ``rst_n`` falls.
 
 An assertion in the ring port (``request_low_after_reset``) checks that the
-first sample of the request line after the port leaves reset reads low.
+first sample of the request line after the port leaves reset reads low,
+once the port sees the ring side out of reset (``ring_ready``). While the
+ring side is in reset the node's request register may still hold its
+power-up value, for example when ``ring_clk`` starts after ``clk``, and
+capture is off then, so the assertion does not judge that sample.
+``make ring-idle-reset`` runs that case with the register at either value.
 The bench's cases never send a request into that window, so
 ``make reset-flood`` floods the node with reads across the release at 40
 phases of ``ring_clk``, with and without a short ``rst_n`` pulse. With the

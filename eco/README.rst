@@ -225,3 +225,36 @@ connection and place, the clock tree (the spares' flops listed) and the
 ports and pins. ``signoff/dfe_lane_metal.toml`` starts from the spare lane
 and keeps the places, the base layers, the clock tree (the used spare flop
 listed) and the grid on M8 and M9. The goals are in each file.
+
+Release 1.5: the armed window in metal
+======================================
+
+Release 1.5 makes one RTL change at both grades, a register
+``armed_before`` in ``dfe_registers.sv`` that keeps a timed command counted
+as armed until it acts, and qualifies the 56 GBd grade's reset assertion
+with ``ring_ready``. Both are patches on the patched sources of the release
+before (``release_1_5.patch`` on release 1.3's, and it with
+``release_1_5_g56.patch`` on release 1.4's), applied by ``make
+r15-source`` under ``build/dfe_lane_r15/source`` and
+``build/dfe_lane_g56_r15/source``.
+
+The layouts change by the metal-only stage of release 1.3
+(``metal.tcl``), with a change list for each lane: ``release_1_5.tcl`` on
+release 1.3's routed lane and ``release_1_5_g56.tcl`` on the grade's. A
+list takes its spares by kind and by the instance they should lie near,
+and moves the loads of ``armed`` that the new RTL gives to ``waiting``.
+Which loads those are was read from each netlist, by the registers each
+gate reaches and by the inputs beside ``armed``, and the sign-off
+command's equivalence of the final netlist with the patched RTL confirms
+it. The grade's spares and their tie nets are dont_touch, so the stage
+clears the flag on each spare it takes and on the tie net it leaves.
+
+``signoff/dfe_lane_r15.toml`` and ``signoff/dfe_lane_g56_r15.toml`` sign
+the two layouts off with the locked limits of their grade. Their frozen
+tables start from the lane before and keep the places, the base layers,
+the pins, the clock tree (the used spare flop listed) and the grid on M8
+and M9, and their goals allow no cell added, removed, moved or resized and
+at most 2 ps of setup or hold lost. Two planted faults in the armed logic,
+and in the grade one in the assertion, must each fail the project's own
+test (``make armed-edge-r15``, ``armed-edge-g56-r15``,
+``ring-idle-reset-g56-r15``). ``runs/release_1_5.rst`` keeps the record.
