@@ -346,8 +346,10 @@ def main():
                     if verdict != "ok":
                         problems.append(f"{cell} {mode} {corner} {key[0]} {key[3]}: {verdict}")
                     # A chip that times the block by its view gets no common
-                    # clock path credit, so the budget must hold there too.
-                    if values["view"] is not None and values["view"] < 0:
+                    # clock path credit, so a port budget must hold there
+                    # too. Groups checked for setup alone are bounds that
+                    # ignore clock latency, which the view counts.
+                    if key[2] == "both" and values["view"] is not None and values["view"] < 0:
                         verdict += ", budget"
                         problems.append(f"{cell} {mode} {corner} {key[0]} {key[3]}: budget missed against the view "
                                         f"by {-values['view']:.1f} ps (sign-off "
