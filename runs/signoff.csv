@@ -84,6 +84,23 @@ dfe_lane_metal,setup_slack_ns,0.022616
 dfe_lane_metal,synth_cells,9576
 dfe_lane_metal,timed_endpoints,14776
 dfe_lane_metal,wire_length_um,470889
+dfe_lane_r15,bench_cycles,12129
+dfe_lane_r15,bench_latency_cycles,10
+dfe_lane_r15,bench_raw_latency_cycles,2
+dfe_lane_r15,bench_symbols_per_cycle,48
+dfe_lane_r15,cell_area_um2,2920.61
+dfe_lane_r15,core_area_um2,63894.3
+dfe_lane_r15,die_area_um2,63894.3
+dfe_lane_r15,excepted_endpoints,3530
+dfe_lane_r15,exceptions,30
+dfe_lane_r15,hold_slack_ns,0.008132
+dfe_lane_r15,max_delays_ns,14.9033
+dfe_lane_r15,period_ns,0.9033
+dfe_lane_r15,power_mw,111.706
+dfe_lane_r15,setup_slack_ns,0.022617
+dfe_lane_r15,synth_cells,9579
+dfe_lane_r15,timed_endpoints,14780
+dfe_lane_r15,wire_length_um,471041
 dfe_lane_spare,bench_cycles,12129
 dfe_lane_spare,bench_latency_cycles,10
 dfe_lane_spare,bench_raw_latency_cycles,2
