@@ -27,8 +27,8 @@ What differs for the chip:
    :header-rows: 1
 
    * - Item
-     - 53.125 GBd (release 1.3)
-     - 56 GBd grade (run M12)
+     - 53.125 GBd (release 1.5, as 1.3)
+     - 56 GBd grade (release 1.5, as 1.4; runs M12 and K2)
    * - ``clk``
      - 903.3 ps (1.107 GHz)
      - 857.1 ps (1.1667 GHz)
@@ -39,8 +39,8 @@ What differs for the chip:
      - 360 ps
      - 342 ps
    * - ``raw_i`` input, ``raw_o`` output budget
-     - 495 ps each
-     - 470 ps each
+     - 495 ps each (``raw_o`` 482 ps against the views, see Port budgets)
+     - 470 ps each (``raw_o`` 468 ps against the views)
    * - ``ring_i``, ``ring_o`` (``ring_clk``, 250 MHz)
      - 2,000 ps
      - 2,000 ps
@@ -580,32 +580,46 @@ that arrival at each corner into
 ``build/views/readback/dfe_lane_database_func_<corner>.log``. Sign-off credits
 the common clock path between the launching register and the reference
 register on output ports. Against a view that credit is gone, so the output
-slacks read lower than in sign-off. The readback of release 1.2's views
-(run E3's layout) gives the worst slack of each output group at SS both
-ways:
+slacks read lower than in sign-off. The readback of release 1.5's views
+gives the worst slack of each output group at SS both ways (lane runs K1
+and K2):
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Sign-off (ps)
-     - Against the view, from ``clk`` (ps)
+     - 53.125 GBd, sign-off (ps)
+     - 53.125 GBd, against the view (ps)
+     - 56 GBd, sign-off (ps)
+     - 56 GBd, against the view (ps)
    * - ``dec_o``
-     - +157.7
-     - +148.9
+     - +158.9
+     - +150.2
+     - +93.0
+     - +87.3
    * - ``err_o``
-     - +148.3
-     - +139.5
+     - +149.6
+     - +140.8
+     - +106.6
+     - +100.8
    * - ``raw_o``
-     - +16.2
-     - -13.7
+     - +17.5
+     - -12.4
+     - +21.8
+     - -1.0
 
-The difference is the common clock path between the ``raw_o`` registers
-and the reference register: sign-off credits back the derates on the tree
-that the two share, and a view cannot. A chip flow that times the lane by
-its view without that credit should therefore allow ``raw_o`` 465 ps
-outside the lane, not 495 ps (29.9 ps less for release 1.2, 29.8 ps for
-release 1.1 in run L8), or time the lane's netlist with its SPEF.
+``raw_o`` does not meet its budget for a chip that times the lane by its
+views: the lane takes 12.4 ps more than its share at 53.125 GBd and 1.0 ps
+more in the 56 GBd grade. The difference from sign-off is the common clock
+path between the ``raw_o`` registers and the reference register, whose
+derates sign-off credits back. The calibration engine's capture register
+is on the chip's own clock branch and gets no such credit, whether the
+chip times the lane by its views or by its netlist and SPEF. The engine's
+side of ``raw_o`` must therefore take at most 482 ps at 53.125 GBd (495 ps
+less 12.4 ps, rounded down) and 468 ps in the 56 GBd grade (470 ps less
+1.0 ps, rounded down), counted from the lane's ``clk`` pin plus the reference register's
+clock arrival as above. The miss is listed in ``signoff/pending``, and
+``make views-readback`` fails on it.
 
 The chip must apply its 5% OCV derate to the lane instance's arcs, as to
 any other cell (``set_timing_derate -cell_delay``). The views'
@@ -650,8 +664,9 @@ east edge. ``raw_o`` shows in the cycle after E\ :sub:`c+1` the value that
 cycles. Every ``raw_o`` bit lies at the height of its ``raw_i`` bit.
 
 The bus runs whether the lane is on or off, and only a ``clk`` reset stops
-it, with ``raw_o`` at 0. The engine's side of the path gets the 495 ps
-budget above, and so does the driver of ``raw_i`` on the west. The testbench checks ``raw_o`` against ``raw_i`` two edges
+it, with ``raw_o`` at 0. The driver of ``raw_i`` on the west gets the
+495 ps budget above (470 ps in the 56 GBd grade), and the engine's side of
+``raw_o`` gets 482 ps (468 ps), as Port budgets explains. The testbench checks ``raw_o`` against ``raw_i`` two edges
 earlier in every run and measured ``bench_raw_latency_cycles`` = 2 in the
 tile sign-off (run R9), whose bench runs the whole lane. The lane's
 limits require exactly 2.

@@ -1404,7 +1404,13 @@ Pass-through bus
    336 of the M6 tracks counted above. Its budgets leave about 381 ps inside
    the lane at each end (estimate: 45 for the port buffer, 250 for about
    280 um and 35 setup, or 80, 250 and 45 on the way out), so the spread of
-   clock arrival at the raw flops must stay small.
+   clock arrival at the raw flops must stay small. The second stage sits
+   on the balanced tree, and its ``raw_o`` paths meet the budget only with
+   sign-off's credit for the clock path they share with the lane's
+   reference register. Against the views, which a chip uses, ``raw_o``
+   misses by 12.4 ps at 53.125 GBd and by 1.0 ps in the 56 GBd grade (runs
+   K1 and K2), so the integration notes give the engine a smaller share.
+   Clocking the second stage from an early branch would recover it.
 
 Margins of the 56 GBd grade
    In run M12 the grade's adaptation adder meets by 6.1 ps in flat timing
