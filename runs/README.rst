@@ -588,6 +588,42 @@ deck's count. The commit is the one whose files made the run.
      - grade: tile 13,337, top 21,481
      - tile 60.2%
      - 0594b26
+   * - M13
+     - all releases 1.1 to 1.4, ``make signoff`` then ``make views
+       views-readback`` from a clean checkout of 896696a
+     - eight sign-offs PASS, own checks on five lane layouts, views,
+       readback and pin comparison of both grades
+     - as recorded (record check PASS at all eight)
+     - 0
+     - as recorded
+     - as recorded
+     - 0
+     - as recorded
+     - as recorded
+     - 896696a
+   * - K1
+     - lane, release 1.5 in metal on release 1.3's lane
+     - whole sign-off (PASS after a first run failed levels and goals),
+       recorded, own checks, base layers
+     - +22.6 (top); +11.7 flat
+     - 0
+     - +8.1 (top); +7.4 flat
+     - 0 at the end
+     - 0
+     - 22,131 (top)
+     - 2,920.6 (top)
+     - 9429405
+   * - K2
+     - lane, 56 GBd grade, release 1.5 in metal on M13's grade lane
+     - whole sign-off (PASS), recorded, own checks
+     - +11.8 (top); +6.1 flat
+     - 0
+     - +9.1 (top); +8.1 flat
+     - 0 at the end
+     - 0
+     - 21,481 (top)
+     - 2,839.7 (top)
+     - 9429405
 
 R8 has R7's files, but was built by ``make grt-lane`` on an empty build
 folder, which synthesized the tile with the lane's list of cells (a fault
@@ -616,6 +652,17 @@ figures to the record's six digits, so we take their layouts for those of
 R9, N1, E3, T3, U3 and X3; the earlier builds were not at hand for a byte
 comparison.
 
+M13 is one ``make signoff`` of 896696a from empty folders, on 8 threads
+with the grade on 4 of its own, and then ``make views views-readback``. It
+signed off all eight configurations, each with its recorded figures (the
+record check passed at every one), passed the own checks of releases 1.1
+to 1.4 and the base-layer check, and read back both grades' views and
+compared their pins. The run took 3 hours 30 minutes, with sign-offs one
+at a time under a lock that K1 and K2 shared.
+
+K1 and K2 made release 1.5 in the working build from M13's databases and
+are in :doc:`release_1_5`.
+
 The S rows are the synthesis tool's own estimate before layout. The lane's
 synthesized top holds 9,713 cells (2,662 registers) against the estimate of
 14,000; the tile 11,693 cells (1,990 registers) at N_TAIL = 19.
@@ -641,6 +688,7 @@ Records
 - :doc:`grade_g56` lays out the 56 GBd grade (G1 to G4, F1, M12), takes
   its lane patch through the bench at every ``ring_clk`` phase, and
   compares it with release 1.3.
+- :doc:`release_1_5` makes release 1.5 in metal on both grades (K1, K2).
 
 Pictures: ``tile_placed.png`` (P3), ``tile_final.png`` (R7) and
 ``lane_placed.png`` (L2), ``lane_final.png`` (L8), each written by the
